@@ -224,6 +224,28 @@ With eight lanes, lane k updates slot k in cycle 6.
 With four lanes, lane q serves the two slots of SRAM q in alternate cycles, the diagonal slot first, and each half row is selected in the cycle before its own update.
 P is updated by one unit for both halves and written into the diagonal slot.
 
+Throughput
+----------
+
+A report of 32,768 samples at the full rate takes 16,384 cycles of handshakes, since each stream accepts one word every two cycles.
+The two figures below tile the time from the first handshake of a report to the last beat of its flush, measured at the ports with the precoder always ready.
+Let T0 and T1 be the cycles of the report's first and last accepted words and T2 the cycle of the flush's last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - limit
+   * - ``report_cycles``
+     - T1 - T0 + 1 + 8, the 8 being the latency from handshake to row write
+     - 16,400
+   * - ``flush_cycles``
+     - T2 - (T1 + 8)
+     - 4,112
+
+The flush sends 4,096 beats, so ``flush_cycles`` leaves 16 cycles for the drain, the report end and the round trip to the first beat.
+
 Clocks
 ------
 
