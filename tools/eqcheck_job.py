@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+SCAN_OUTPUTS = ["scan_out"]
+
+
+def kit_libraries():
+    ref = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    return [
+        os.path.join(ref, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"),
+        os.path.join(ref, "sg13g2_sram", "lib", SRAM + "_slow_1p08V_125C.lib"),
+    ]
+
+
+def strip_outputs(text, top, names):
+    # the named outputs become wires, as the reference lacks them
+    start = re.search(r"^module\s+\\?%s\s*\(" % re.escape(top), text, re.M)
+    if not start:
+        sys.exit("module %s not found in the netlist" % top)
+    end = text.index("endmodule", start.start())
+    body = text[start.start():end]
+    header_end = body.index(");") + 2
+    header = body[:header_end]
+    rest = body[header_end:]
+    for name in names:
+        header = re.sub(r",\s*%s\b" % name, "", header)
+        header = re.sub(r"\(\s*%s\s*,\s*" % name, "(", header)
+        rest = re.sub(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?%s\s*;)" % name, r"\1wire\2", rest, flags=re.M)
+    return text[:start.start()] + header + rest + text[end:]
+
+
+def yaml_list(items):
+    return "[" + ", ".join("'%s'" % item for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--rtl", required=True, help="file list of the RTL, in order")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages", help="the synthesis run's stages, as hints")
+    parser.add_argument("--build", required=True, help="the level's build folder")
+    parser.add_argument("--out", required=True, help="a folder below the build folder")
+    parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--blackbox", action="append", default=[])
+    parser.add_argument("--threads", default="4")
+    parser.add_argument("--wall", default="3600")
+    args = parser.parse_args()
+
+    # eqcheck refuses paths through links: work in the real folder
+    build = os.path.realpath(args.build)
+    out = os.path.realpath(args.out)
+    inputs = os.path.join(out, "in")
+    os.makedirs(inputs, exist_ok=True)
+    with open(args.rtl) as handle:
+        sources = [os.path.abspath(name) for name in handle.read().split()]
+
+    reference = os.path.join(inputs, "ref.v")
+    command = ["gatesyn", "ref", "--top", args.top, "-o", reference,
+               "--findings", os.path.join(inputs, "ref.findings")]
+    for library in kit_libraries()[1:]:
+        command += ["--lib", library]
+    for module in args.blackbox:
+        command += ["--blackbox", module]
+    for port in SCAN_OUTPUTS:
+        command += ["--remove-port", port]
+    subprocess.run(command + sources, check=True)
+
+    with open(args.netlist) as handle:
+        netlist = strip_outputs(handle.read(), args.top, SCAN_OUTPUTS)
+    candidate = os.path.join(inputs, "net.v")
+    with open(candidate, "w") as handle:
+        handle.write(netlist)
+
+    def here(path):
+        return os.path.relpath(path, build)
+
+    boxes = here(reference + ".boxes")
+    lines = [
+        "input_paths:",
+        "  - ['%s', '%s']" % (here(reference), boxes),
+        "  - ['%s', '%s']" % (here(candidate), boxes),
+        "verilog_design1_top: '%s'" % args.top,
+        "verilog_design2_top: '%s'" % args.top,
+        "liberty_files: %s" % yaml_list(kit_libraries()),
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: %s" % yaml_list(args.clock),
+        # scan is compared in functional mode; shift is the scan simulation's
+        "constants: {scan_en: 0}",
+        "threads: %s" % args.threads,
+        "budget_wall_s: %s" % args.wall,
+        "report_json: '%s'" % here(os.path.join(out, "report.json")),
+        "log_file: '%s'" % here(os.path.join(out, "eqcheck.log")),
+    ]
+    if len(args.clock) > 1:
+        # crossings are signed off by the crossing check, not here
+        lines.append("control_rule: off")
+    if args.stages:
+        lines.append("hints: ['%s']" % here(os.path.realpath(args.stages)))
+    job = os.path.join(out, "job.yaml")
+    with open(job, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    result = subprocess.run(["eqcheck", "--config", here(job)], cwd=build)
+    sys.exit(result.returncode)
+
+
+if __name__ == "__main__":
+    main()
