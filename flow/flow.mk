@@ -1,0 +1,60 @@
+FLOW_DIR := flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_THREADS ?= 8
+LIB_TCL := $(wildcard $(FLOW_DIR)/lib/*.tcl)
+pnr = $(PNR) -exit -threads $(PNR_THREADS)
+layout_image = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads 4 scripts/layout_image.tcl
+
+# slice
+SLICE_BUILD := build/vcu_slice
+SLICE_NETLIST ?= $(SLICE_BUILD)/synth/vcu_slice.v
+SLICE_SDC ?= constraints/vcu_slice/flow.sdc
+SLICE_SETUP := $(FLOW_DIR)/vcu_slice/setup.tcl $(LIB_TCL)
+slice_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(SLICE_BUILD) \
+  NETLIST=$(SLICE_BUILD)/1_synth.v SDC=$(SLICE_SDC)
+
+$(SLICE_BUILD)/1_synth.v: $(SLICE_NETLIST)
+	mkdir -p $(@D)/logs $(@D)/reports
+	cp $< $@
+
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/1_synth.v $(SLICE_SDC) $(FLOW_DIR)/vcu_slice/floorplan.tcl $(SLICE_SETUP)
+	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/floorplan.tcl > $(SLICE_BUILD)/logs/2_1_floorplan.log 2>&1
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_1_floorplan.odb $(FLOW_DIR)/vcu_slice/pdn.tcl $(SLICE_SETUP)
+	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/pdn.tcl > $(SLICE_BUILD)/logs/2_2_pdn.log 2>&1
+
+$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_floorplan.odb $(FLOW_DIR)/vcu_slice/place.tcl $(SLICE_SETUP)
+	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/place.tcl > $(SLICE_BUILD)/logs/3_place.log 2>&1
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/3_place.odb $(FLOW_DIR)/vcu_slice/clock.tcl $(SLICE_SETUP)
+	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/clock.tcl > $(SLICE_BUILD)/logs/4_cts.log 2>&1
+
+$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_cts.odb $(FLOW_DIR)/vcu_slice/route.tcl $(SLICE_SETUP)
+	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/route.tcl > $(SLICE_BUILD)/logs/5_route.log 2>&1
+
+$(SLICE_BUILD)/reports/3_place_check.txt: $(SLICE_BUILD)/3_place.odb scripts/check_floorplan.py
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py vcu_slice $(SLICE_BUILD)/3_place.def \
+	  --setup $(FLOW_DIR)/vcu_slice/setup.tcl > $@.next || { cat $@.next; exit 1; }
+	mv $@.next $@
+	cat $@
+
+.PHONY: slice-floorplan slice-place slice-check slice-cts slice-route slice-ci test-check-floorplan
+slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
+slice-place: $(SLICE_BUILD)/3_place.odb
+slice-check: $(SLICE_BUILD)/reports/3_place_check.txt
+slice-cts: $(SLICE_BUILD)/4_cts.odb
+slice-route: $(SLICE_BUILD)/5_route.odb
+
+# the check must refuse a slice whose SRAM is turned
+test-check-floorplan: $(SLICE_BUILD)/3_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/check_floorplan.sh $(SLICE_BUILD)/3_place.def $(FLOW_DIR)/vcu_slice/setup.tcl
+
+slice-ci: slice-check test-check-floorplan
+
+# pictures
+doc/images/vcu_slice_place.png: $(SLICE_BUILD)/3_place.odb scripts/layout_image.tcl
+	mkdir -p $(@D)
+	DEF=$(SLICE_BUILD)/3_place.def IMAGE=$@ IMAGE_WIDTH=400 $(layout_image) > $(SLICE_BUILD)/logs/image.log 2>&1
+
+.PHONY: images
+images: doc/images/vcu_slice_place.png

@@ -1,0 +1,70 @@
+set ::platform $::env(PLATFORM_DIR)
+set ::sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+proc read_platform {{corners {slow}}} {
+  read_lef $::platform/lef/sg13g2_tech.lef
+  read_lef $::platform/lef/sg13g2_stdcell.lef
+  read_lef $::platform/lef/$::sram_master.lef
+  foreach lef [block_lefs] {
+    read_lef $lef
+  }
+
+  # one session per corner set; the slow corner alone up to placement
+  set names [dict create slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C]
+  set sram_names [dict create slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set options {}
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    read_liberty {*}$options $::platform/lib/sg13g2_stdcell_[dict get $names $corner].lib
+    read_liberty {*}$options $::platform/lib/${::sram_master}_[dict get $sram_names $corner].lib
+    foreach lib [block_libs $corner] {
+      read_liberty {*}$options $lib
+    }
+  }
+}
+
+# hardened blocks below this level, as set by the level's setup
+proc block_lefs {} {
+  if {[info exists ::block_views]} {
+    return [dict get $::block_views lef]
+  }
+  return {}
+}
+
+proc block_libs {corner} {
+  if {[info exists ::block_views]} {
+    return [dict get $::block_views $corner]
+  }
+  return {}
+}
+
+proc set_platform_rc {} {
+  source $::platform/setRC.tcl
+}
+
+# clock gates and lockup latches are placed by the netlist and the scan script only
+proc set_platform_dont_use {} {
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllrq_1 sg13g2_antennanp}
+}
+
+# the platform's own tracks miss the cell grid, so all five signal layers use the site pitch
+proc make_platform_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc load_stage {odb {corners {slow}}} {
+  read_platform $corners
+  read_db $odb
+  read_sdc_strict $::env(SDC)
+  set_platform_rc
+  set_platform_dont_use
+}

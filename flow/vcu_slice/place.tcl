@@ -1,0 +1,31 @@
+foreach file [glob $::env(FLOW_DIR)/lib/*.tcl] {
+  source $file
+}
+source $::env(FLOW_DIR)/vcu_slice/setup.tcl
+
+load_stage $::env(BUILD)/2_floorplan.odb
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# synthesis buffers go, placement buffers anew
+remove_buffers
+global_placement -timing_driven -density $place_density
+
+# four chains by column, each down and up again to the north edge
+set groups [chains_by_column [scan_flops $scan_exclude] $scan_chain_count [dbu $scan_strip]]
+set chains {}
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+  lappend chains [list "scan_in\[$k\]" "scan_out\[$k\]" [avoid_sync_end [lindex $groups $k] $sync_first_stages]]
+}
+stitch_chains $chains $::env(BUILD)/reports/3_scan_chains.txt
+global_connect
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+require_constrained_endpoints
+require_legal_macros
+require_connected_supplies {VDD VSS}
+
+report_stage 3_place
+write_stage 3_place
