@@ -351,3 +351,279 @@ Each slice runs March C- on its four SRAMs in parallel through their BIST ports:
 
 with all-zero and all-one words, one operation a cycle.
 A comparator and a sticky fail flag stand beside each SRAM.
+
+Floorplan
+---------
+
+The slices stand in a row across the die, below a band along the north edge that holds the top's own logic.
+Samples enter from the north, flow south into each slice, and come back north as flush rows, which the band carries east to the precoder.
+
+Slice
+~~~~~
+
+A slice is portrait, about 905 um wide and 1,540 um high, with its four SRAMs in one column at its centre.
+Each SRAM is 784.48 by 191.34 um, and in orientation R0 all its signal pins lie on Metal2 along its south edge.
+From north to south the slice holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - orientation
+     - content
+   * - control strip
+     -
+     - port registers, input registers, step unit, flush control and BIST engine
+   * - SRAM0
+     - R0
+     - slots 0 and 1, pins facing band A
+   * - band A
+     -
+     - lanes 0 to 3, the read registers of SRAM0 and SRAM1, and the half-row multiplexer
+   * - SRAM1
+     - MX
+     - slots 2 and 3, pins facing band A
+   * - SRAM2
+     - R0
+     - slots 4 and 5, pins facing band B
+   * - band B
+     -
+     - lanes 4 to 7 and the read registers of SRAM2 and SRAM3
+   * - SRAM3
+     - MX
+     - slots 6 and 7, pins facing band B
+
+SRAM1 and SRAM2 stand back to back, since neither has pins on the edges that meet.
+Along a pin edge, data bits 31:0 (slot 2q) lie in the west half and bits 63:32 (slot 2q+1) in the east half, with the address and control pins at the centre.
+Each lane is placed under the pins of its own slot, so band A has lanes 0 and 2 in its west half and lanes 1 and 3 in its east half, and band B has lanes 4 and 6 west and lanes 5 and 7 east.
+The read registers sit at the DOUT pins, because the macro's clock-to-output of 6.4 ns leaves 1.68 ns of the period, after the setup uncertainty, for the wire and the register's setup.
+
+Every slice pin lies on the north edge, on Metal4.
+From west to east the pins form three groups: the operation and setting inputs (``smp_``, ``cfg_``), then clock, reset, test and BIST, then the flush outputs (``fl_``).
+
+Side channels
+~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4 over their whole area, and Metal5 runs east and west, so no wire can cross an SRAM from north to south.
+Every wire between the control strip and a band therefore runs in the side channels, 60 um wide, west and east of the SRAM column.
+The channels beside SRAM0 carry the most, since everything between the control strip and either band passes them.
+Band B's half row is multiplexed with band A's in band A, so that one 128-bit bus passes SRAM0, and the diagonal slot's P uses one 32-bit path whichever band holds it.
+
+.. list-table:: Wires beside SRAM0, both channels
+   :header-rows: 1
+
+   * - group
+     - direction
+     - wires
+   * - half row for the flush and row reads
+     - north
+     - 128
+   * - P of the diagonal slot, to the step unit
+     - north
+     - 32
+   * - updated P, or ``P_INIT`` for a row clear
+     - south
+     - 32
+   * - step x, or the value of a slot write
+     - south
+     - 32
+   * - shift h
+     - south
+     - 5
+   * - operation: valid, op, victim and slot
+     - south
+     - 9
+   * - row address
+     - south
+     - 9
+   * - SRAM enables and slot write enables
+     - south
+     - 11
+   * - forwarding selects
+     - south
+     - 2
+   * - pilots
+     - south
+     - 16
+   * - BIST enable, controls, address, data and compare
+     - south
+     - 15
+   * - BIST fail flags
+     - north
+     - 4
+   * - ``scan_en``, ``test_mode`` and four chains down and back
+     - both
+     - 10
+   * - clock and reset, each at double spacing
+     - south
+     - 4
+   * - total
+     -
+     - 309
+
+Metal2 and Metal4 run north and south at a pitch of 0.48 um in the kit's technology LEF, which gives 4.17 tracks per um for the two layers together.
+Metal1, Metal3 and Metal5 run east and west at 0.42 um (2.38 tracks per um each) and take the turns into the bands.
+A 60 um channel thus has 250 north-south tracks.
+The west channel carries slots 0 and 2 of the half row and the east channel slots 1 and 3, so each carries 64 bus wires and about half of the other 181, about 155 wires or 62% of its tracks, against the budget of about 70%.
+Without the multiplexer in band A and the shared P path, the channels would carry 501 wires on 500 tracks, and the fixed count of 309 would still fill 82% of channels 45 um wide.
+
+The channels beside SRAM1 and SRAM2 carry band B's half row and P into band A, the updated P back, and band B's share of the control, about 290 wires, so the same width serves them.
+
+A grid strap that drops a via stack onto a cell row blocks about nine tracks of Metal2 and of Metal4 along the channel's whole length, so a few straps would take a channel past 70%.
+The channels therefore hold no cell rows, so that the grid drops no via stacks there.
+No repeaters are needed there, since a channel wire is at most about 1 mm long, about 0.5 kohm and 0.17 pF on Metal2, which its driver in the control strip or a band charges in well under 0.5 ns.
+
+Top
+~~~
+
+The slices stand side by side, ``u_slice0`` at the west to ``u_slice3`` at the east, with plain channels of 30 um between them that hold no cells.
+The band along the north edge, about 270 um high, holds the top's logic and the flush FIFO.
+Each stream's input stage stands above its own slice, next to the stream's pins.
+The flush merge takes each slice's half rows at the slice's column and passes them east to the FIFO and the output register beside the precoder pins.
+The register file, the APB bridge, the TAP and the BIST controller lie at the west end of the band, beside their pins.
+About 140 flush wires run east along the band, against about 1,290 east-west tracks of Metal3 and Metal5 in its height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - position
+   * - north
+     - ``err_valid[i]``, ``err_ready[i]``, ``err_data[32i+31:32i]``
+     - above slice i
+   * - north
+     - ``clk``, ``rst_n``
+     - at the centre
+   * - east
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
+     - within the north band
+   * - west
+     - APB, JTAG and scan ports
+     - within the north band
+   * - north and south
+     - power taps
+     - given under Power
+
+The outline is about 2:1, and is fixed at RTL freeze.
+
+Power
+-----
+
+Inside a slice, Metal1 rails run along the cell rows, Metal5 straps cross the SRAMs' Metal4 supply pins, and TopMetal1 straps run north and south over the whole slice.
+The TopMetal1 straps join the rails and the Metal5 straps, and they are the slice's supply pins.
+The top adds TopMetal2 straps, which run east and west over the whole die and are joined to every slice strap they cross, and TopMetal1 straps of its own in the north band.
+
+VDD and VSS each enter at five TopMetal2 taps from the chip's grid, placed at fractions of the die's width.
+These ten taps are the top's only supply sources in the drop analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - VDD
+     - VSS
+   * - north
+     - 1/6, 1/2 and 5/6 (625, 1,875 and 3,125 um)
+     - 1/3 and 2/3 (1,250 and 2,500 um)
+   * - south
+     - 1/3 and 2/3 (1,250 and 2,500 um)
+     - 1/6, 1/2 and 5/6 (625, 1,875 and 3,125 um)
+
+The positions in um are for the estimated width of 3,750 um.
+Each rail thus has taps on both edges, and the two nets alternate along each edge.
+
+The static drop limit is 2% per rail at 1.25 times the power of the sustained update pass.
+The drop is proportional to the current, so at the power that the workload run measures the limit is 2% / 1.25 = 1.6%.
+A cell in a slice sees the top's drop at the slice's TopMetal1 pins plus the slice's own, so the two levels share the 1.6%.
+The slice gets 0.6% and the top 1.0%, which at the typical supply of 1.20 V are 7.2 mV and 12 mV.
+The top's share is the larger because its straps carry the current of all four slices from taps at the die's edges, while a slice's cells draw from straps directly above them.
+
+Sizes and margins
+-----------------
+
+Until the first synthesis the sizes rest on the estimated size of 15,000 cells a slice and 12,000 in the top, with about 27 um2 a cell once the clock tree and repair buffers are in.
+Every figure below that follows from these is an estimate, to be replaced by the measured one, and the outline is fixed at RTL freeze.
+
+Slice utilization is the standard-cell area over the core area less the macros.
+Sign-off's own utilization figure counts the macros as well, so the same slice reads about 72% there.
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - standard-cell area
+     - 410,000 um2, estimate
+     - 15,000 cells at about 27 um2
+   * - free area
+     - 788,500 um2, estimate
+     - 410,000 um2 at 52% utilization
+   * - SRAM area
+     - 600,410 um2
+     - 4 x 784.48 x 191.34 um
+   * - width
+     - 905 um
+     - SRAM width and two 60 um channels
+   * - height
+     - 1,540 um, estimate
+     - (788,500 + 600,410) um2 / 905 um = 1,535 um, rounded up to whole rows
+   * - control strip and bands
+     - about 230 um, and about 265 um for each band, estimate
+     - the 760 um of height outside the SRAM column, shared 30%, 35% and 35% by cell area
+   * - pins
+     - 269 on the 905 um north edge
+     - the slice's ports
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - width
+     - 3,750 um, estimate
+     - four slices, three 30 um channels and two 20 um edge margins
+   * - height
+     - 1,850 um, estimate
+     - slice, north band of about 270 um and two 20 um edge margins
+   * - aspect
+     - 2.03
+     - within the requirement of about 2:1
+   * - top's standard-cell area
+     - 328,000 um2, estimate
+     - 12,000 cells at about 27 um2
+   * - north band utilization
+     - 33%, estimate
+     - 328,000 um2 over 3,710 by 270 um
+   * - cells in all
+     - 72,000, estimate
+     - four slices and the top
+
+The band's height is what the 2:1 outline leaves above the slices.
+The top's cells fill about a third of it, which leaves room for the error streams' wires down to the slices and for the flush merge along it.
+
+The latency from the handshake at the top's pins to the row write is 8 cycles against the limit of 10 (Slice pipeline).
+The top takes cycles 0 and 1 (the input register at the pins, then the band lookup and transport register), and the slice takes cycles 2 to 8.
+The two spare cycles can take registers that timing may need later.
+Every register added between the read and the write puts one more row in flight, which the forwarding must then cover.
+
+.. list-table:: Margins
+   :header-rows: 1
+
+   * - margin
+     - figure
+     - against
+   * - latency, handshake to row write
+     - 8 cycles
+     - 10 cycles
+   * - side channel beside SRAM0
+     - 62% of tracks, estimate
+     - about 70%
+   * - SRAM output to read register
+     - 1.68 ns for wire and setup
+     - 8.333 ns period, less 6.4 ns clock-to-output and 0.25 ns uncertainty
+   * - static drop, slice and top
+     - shares of 0.6% and 1.0%
+     - 1.6% at the workload power
