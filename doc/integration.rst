@@ -83,7 +83,7 @@ Clocks
      - frequency
      - domain inside the block
    * - ``clk``
-     - 120 MHz; 25 MHz in shift and capture
+     - 120 MHz, or 25 MHz in shift and capture
      - pipelines, register file, flush, memory BIST, and in test mode the APB half of the bridge
    * - ``apb_pclk``
      - 50 MHz
@@ -110,7 +110,7 @@ Resets
      - asynchronous
      - through a synchronizer in the top and in each slice
    * - ``apb_presetn``
-     - asynchronous in the APB half; synchronous in the core half of the bridge
+     - asynchronous in the APB half, synchronous in the bridge's core half
      - through a synchronizer
    * - ``jtag_trst_n``
      - asynchronous

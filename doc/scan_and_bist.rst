@@ -71,7 +71,7 @@ Scan ports
    * - ``scan_en``
      - in
      - 1
-     - 1 to shift, 0 to capture; also the test enable of every clock gate
+     - 1 to shift and 0 to capture, and the test enable of every clock gate
    * - ``scan_in``
      - in
      - 8
@@ -96,10 +96,10 @@ A lockup latch (``sg13g2_dllrq_1``) at the slice's ``scan_out`` pin ends each sl
 
 The top has eight chains, and chain j serves slice j div 2:
 
-#. ``scan_in[j]``;
-#. slice chain 2(j mod 2) of that slice, with its lockup latch;
-#. slice chain 2(j mod 2) + 1, with its lockup latch;
-#. a share of the top's own flip-flops that lie near that slice's column, in placement order;
+#. ``scan_in[j]``
+#. slice chain 2(j mod 2) of that slice, with its lockup latch
+#. slice chain 2(j mod 2) + 1, with its lockup latch
+#. a share of the top's own flip-flops that lie near that slice's column, in placement order
 #. ``scan_out[j]``.
 
 Each chain thus ends in a flip-flop of the top, which gives the long wire to the west pins a full shift cycle.
@@ -305,7 +305,7 @@ From APB
      - expected
    * - 1
      - write 0x0000_0008 to ``CMD`` (0x008)
-     - no ``apb_pslverr``; it is refused while a clear, BIST run or row access is in progress
+     - no ``apb_pslverr``, which would mean a clear, BIST run or row access in progress
    * - 2
      - read ``STATUS`` (0x00C) until bit 3 (``bist_busy``) is 0
      -
