@@ -430,7 +430,7 @@ Scan
 ----
 
 With ``test_mode`` at 1 the chip's test controller drives ``clk``, ``scan_en`` and ``scan_in``.
-The chains are described in doc/scan_and_bist.rst.
+The chains are described in *Hermitcrab-VCU scan and memory BIST*.
 In test mode the APB side of the bridge runs on ``clk``, ``rst_n`` resets every register but the TAP's directly, and every SRAM reads as zero.
 
 Resets
@@ -452,7 +452,7 @@ Resets
      - the TAP, its registers and ``test_mode``
      - a BIST run already started continues; nothing else changes
 
-Every reset is asserted asynchronously.
+``rst_n`` and ``jtag_trst_n`` are asserted asynchronously, and so is ``apb_presetn`` on the APB half, while the bridge's core half sees ``apb_presetn`` only through a two-flop synchronizer on both edges.
 ``rst_n`` and ``apb_presetn`` are released through two-flop synchronizers, so the first access after release can be made in the first cycle after the reset input rises and is answered once the synchronizers have released.
 
 Ports of vcu_slice

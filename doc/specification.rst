@@ -5,7 +5,7 @@ Hermitcrab-VCU tracks the crosstalk coefficients of an eight-line VDSL2 17a vect
 The DSP sends one error sample for each victim line and tone of a sync symbol.
 For each sample the block updates the victim's coefficients against the seven other lines for the tone's group of 16 tones, and after each report it streams the updated rows to the adjacent precoder.
 It is built on IHP SG13G2 at 120 MHz as four identical hardened slices in a top that holds the shared logic.
-Ports and registers are given in the interface manual (doc/interface.rst).
+Ports and registers are given in the *Hermitcrab-VCU interface* manual.
 
 Data formats
 ------------
@@ -77,7 +77,7 @@ Each part is rounded once, to nearest with ties towards plus infinity, and added
    c_i' = sat16(c_i + floor((y_i + 2^(h-1)) / 2^h))
 
 where sat16 limits to -32,768 to 32,767.
-For P = 0 under normalized LMS, h = 20 and every rounded step is zero, since |y| is at most 65,280.
+For P = 0 under normalized LMS, h = 20 and every rounded step is zero, since the magnitude of y is at most 65,280.
 
 Worked values (sign-error LMS, mu = 32, so x = 2 + 2j for e = 5 + 5j):
 
@@ -163,7 +163,7 @@ A slice accepts one operation every two cycles, and the top issues them only in 
 The slice keeps no phase of its own and times every access from the arriving ``smp_valid``, so a slice whose reset is released one cycle apart from the top's stays in step.
 Each SRAM access serves one operation: reads fall in odd cycles of the top's phase and writes in even ones.
 
-Counting from the handshake at the top's pins (cycle 0):
+Counting from the handshake at the top's pins (cycle 0), each step below takes place during the cycle named:
 
 .. list-table::
    :header-rows: 1
@@ -179,13 +179,13 @@ Counting from the handshake at the top's pins (cycle 0):
      - band lookup, transport register to the slice
    * - 2
      - slice
-     - sample in the slice's input register; mu * e, |e|^2 and the pilot products start
+     - sample in the slice's input register; mu * e, the squared error and the pilot products start
    * - 3
      - slice
-     - read address at the SRAM pins
+     - read address at the SRAM pins; the SRAM reads at the end of the cycle
    * - 4
      - slice
-     - row captured in the read registers at the SRAM outputs
+     - row at the SRAM outputs, captured at the end of the cycle in the read registers beside them
    * - 5
      - slice
      - newest copy of the row selected; s found from its P
@@ -194,10 +194,10 @@ Counting from the handshake at the top's pins (cycle 0):
      - every slot updated into the result register
    * - 7
      - slice
-     - write data at the SRAM pins
+     - result held in the result register, where the next sample's select stage finds it
    * - 8
      - slice
-     - row written
+     - write data and address at the SRAM pins; the SRAM writes at the end of the cycle
 
 The latency from handshake to write is 8 cycles against the limit of 10.
 The SRAM's slow-corner clock-to-output of 6.4 ns leaves too little of the 8.33 ns period for logic, so the read registers sit at the SRAM pins and take the data alone.
@@ -301,7 +301,8 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released through a ``vcu_reset_sync``, except the TAP, whose reset ``jtag_trst_n`` acts directly on assertion and release.
 Each slice synchronizes ``rst_n`` itself.
-The core half of the APB bridge is cleared by ``rst_n`` and also by ``apb_presetn`` synchronized onto ``clk``.
+The core half of the APB bridge is cleared by ``rst_n`` and also, synchronously, by ``apb_presetn`` passed through a two-flop ``vcu_sync`` onto ``clk``.
+Both edges of that clear are thus synchronous to ``clk``, so an APB reset never ends a register write part-way through a cycle.
 The bridge's address and data holding registers have no reset.
 
 An asynchronous assertion of ``rst_n`` can fall inside an SRAM's setup window during a write, so every row is invalid after ``rst_n``.
