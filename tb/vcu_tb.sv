@@ -1,0 +1,932 @@
+`timescale 1ns / 1ps
+
+module vcu_tb;
+
+  localparam int MAX_OPS = 4096;
+  localparam int MAX_WORDS = 65536;
+  localparam int MAX_SEGMENTS = 512;
+  localparam int MAX_IMAGES = 8;
+  localparam int MAX_META = 3 + 4 * MAX_SEGMENTS + MAX_IMAGES;
+  localparam int IMAGE_ROWS = 2048;
+  localparam int IMAGE_BEATS = 4096;
+  localparam int MAX_ERRORS = 10;
+
+  localparam real APB_PERIOD = 20.0;
+  localparam real TCK_PERIOD = 50.0;
+
+  // opcodes and flags, as written by the case generator
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WR = 8'h01;
+  localparam logic [7:0] OP_RD = 8'h02;
+  localparam logic [7:0] OP_POLL = 8'h03;
+  localparam logic [7:0] OP_SEND = 8'h04;
+  localparam logic [7:0] OP_START = 8'h05;
+  localparam logic [7:0] OP_WAIT = 8'h06;
+  localparam logic [7:0] OP_IDLE = 8'h07;
+  localparam logic [7:0] OP_MODE = 8'h08;
+  localparam logic [7:0] OP_FLUSHES = 8'h09;
+  localparam logic [7:0] OP_CUT = 8'h0A;
+  localparam logic [7:0] OP_JIR = 8'h0B;
+  localparam logic [7:0] OP_JDR = 8'h0C;
+  localparam logic [7:0] OP_RESET = 8'h0D;
+  localparam logic [7:0] OP_FIGURES = 8'h0E;
+  localparam logic [7:0] OP_RST_CORE = 8'h10;
+  localparam logic [7:0] OP_RST_APB = 8'h11;
+  localparam logic [7:0] OP_RST_JTAG = 8'h12;
+  localparam logic [7:0] OP_TRST_IDCODE = 8'h13;
+  localparam logic [7:0] OP_WAIT_ACCEPTED = 8'h14;
+  localparam logic [7:0] OP_JTAG_TLR = 8'h15;
+
+  typedef enum logic [3:0] {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic [3:0]   err_valid;
+  logic [3:0]   err_ready;
+  logic [127:0] err_data;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tlast;
+  logic [10:0]  m_axis_tuser;
+  logic         apb_pclk;
+  logic         apb_presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         jtag_tck;
+  logic         jtag_trst_n;
+  logic         jtag_tms;
+  logic         jtag_tdi;
+  logic         jtag_tdo;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  vcu_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .err_valid     (err_valid),
+    .err_ready     (err_ready),
+    .err_data      (err_data),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .apb_pclk      (apb_pclk),
+    .apb_presetn   (apb_presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .jtag_tck      (jtag_tck),
+    .jtag_trst_n   (jtag_trst_n),
+    .jtag_tms      (jtag_tms),
+    .jtag_tdi      (jtag_tdi),
+    .jtag_tdo      (jtag_tdo),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run data
+  string       test;
+  bit          verbose;
+  logic [31:0] ops [0:4*MAX_OPS-1];
+  logic [31:0] meta [0:MAX_META-1];
+  logic [31:0] words [0:MAX_WORDS-1];
+  logic [255:0] rows [0:MAX_IMAGES*IMAGE_ROWS-1];
+  int          segment_base [0:MAX_SEGMENTS-1][4];
+  int          segment_count [0:MAX_SEGMENTS-1][4];
+  int          image_count;
+  longint      watchdog_cycles;
+
+  int          errors;
+  real         core_period;
+  longint      cycle;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // clocks, with phases that never align
+  initial begin
+    core_period = 8.333;
+    void'($value$plusargs("period_ns=%f", core_period));
+    clk = 1'b0;
+    #1.37;
+    forever begin
+      clk = 1'b1;
+      #(core_period / 2.0);
+      clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    apb_pclk = 1'b0;
+    #4.11;
+    forever begin
+      apb_pclk = 1'b1;
+      #(APB_PERIOD / 2.0);
+      apb_pclk = 1'b0;
+      #(APB_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    jtag_tck = 1'b0;
+    #11.29;
+    forever begin
+      jtag_tck = 1'b1;
+      #(TCK_PERIOD / 2.0);
+      jtag_tck = 1'b0;
+      #(TCK_PERIOD / 2.0);
+    end
+  end
+
+  // error stream sources
+  bit          stream_busy [4];
+  int          stream_pointer [4];
+  int          stream_end [4];
+  int          stream_accepted [4];
+  int          stream_gap [4];
+  int          stream_delay [4];
+  bit          stream_taken [4];
+  longint      stream_last_cycle [4];
+  bit          offer_in_reset;
+  int          gap_percent;
+  int          ready_percent;
+  bit          ready_bursts;
+  int          ready_run;
+  bit          ready_state;
+  int          start_delay;
+  longint      accept_parity;
+  longint      segment_first_cycle;
+  longint      segment_last_cycle;
+  realtime     segment_first_time;
+  realtime     segment_last_time;
+  bit          segment_seen;
+
+  // flush checker
+  int          image_index;
+  int          beat_index;
+  int          images_done;
+  longint      last_beat_cycle;
+  longint      image_end_cycle;
+  bit          axis_hold;
+  logic [127:0] axis_data_held;
+  logic        axis_last_held;
+  logic [10:0] axis_user_held;
+  int          beat_mismatches;
+
+  bit          core_judge;
+  bit          apb_judge;
+  bit          jtag_judge;
+
+  function automatic bit in_flush();
+    return beat_index > 0 && beat_index < IMAGE_BEATS - 40 && cycle - last_beat_cycle < 2000;
+  endfunction
+
+  task automatic core_sample();
+    longint edge_cycle;
+    realtime edge_time;
+    edge_cycle = cycle + 1;
+    edge_time = $realtime + core_period * 0.2;
+
+    // ports that a reset holds
+    if (core_judge && rst_n === 1'b0) begin
+      if (err_ready !== 4'b0)
+        fail($sformatf("err_ready %b while rst_n is low", err_ready));
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid set while rst_n is low");
+    end
+    if (core_judge && ($isunknown(err_ready) || $isunknown(m_axis_tvalid)))
+      fail($sformatf("unknown handshake: err_ready %b m_axis_tvalid %b", err_ready, m_axis_tvalid));
+
+    // error stream handshakes
+    for (int stream = 0; stream < 4; stream++) begin
+      stream_taken[stream] = err_valid[stream] && err_ready[stream] === 1'b1;
+      if (!core_judge)
+        stream_taken[stream] = 1'b0;
+      if (stream_taken[stream]) begin
+        if (offer_in_reset)
+          fail($sformatf("stream %0d accepted a word while in reset or with invalid rows", stream));
+        else if (!stream_busy[stream])
+          fail($sformatf("stream %0d accepted a word that was not offered", stream));
+        if (stream_last_cycle[stream] == edge_cycle - 1)
+          fail($sformatf("stream %0d accepted words in two adjacent cycles", stream));
+        if (accept_parity >= 0 && edge_cycle % 2 != accept_parity)
+          fail($sformatf("stream %0d accepted a word in the other phase", stream));
+        if (in_flush())
+          fail($sformatf("stream %0d accepted a word during a flush (beat %0d)", stream, beat_index));
+        accept_parity = edge_cycle % 2;
+        stream_last_cycle[stream] = edge_cycle;
+        if (!segment_seen) begin
+          segment_seen = 1'b1;
+          segment_first_cycle = edge_cycle;
+          segment_first_time = edge_time;
+        end
+        segment_last_cycle = edge_cycle;
+        segment_last_time = edge_time;
+      end
+    end
+    if (core_judge && in_flush() && err_ready !== 4'b0)
+      fail($sformatf("err_ready %b during a flush", err_ready));
+
+    // precoder stream
+    if (core_judge && rst_n === 1'b1) begin
+      if (axis_hold) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail("m_axis_tvalid fell before m_axis_tready");
+        else if (m_axis_tdata !== axis_data_held || m_axis_tlast !== axis_last_held || m_axis_tuser !== axis_user_held)
+          fail("m_axis payload changed while waiting for m_axis_tready");
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready)
+        check_beat(edge_cycle);
+      axis_hold = m_axis_tvalid === 1'b1 && !m_axis_tready;
+      axis_data_held = m_axis_tdata;
+      axis_last_held = m_axis_tlast;
+      axis_user_held = m_axis_tuser;
+    end else begin
+      axis_hold = 1'b0;
+    end
+  endtask
+
+  task automatic check_beat(longint edge_cycle);
+    logic [255:0] row;
+    logic [127:0] expected;
+    if (image_index >= image_count) begin
+      fail($sformatf("unexpected flush beat, tuser %h", m_axis_tuser));
+      return;
+    end
+    row = rows[image_index * IMAGE_ROWS + beat_index / 2];
+    expected = beat_index % 2 == 1 ? row[255:128] : row[127:0];
+    if (m_axis_tdata !== expected || m_axis_tlast !== 1'(beat_index % 2) || m_axis_tuser !== 11'(beat_index / 2)) begin
+      beat_mismatches++;
+      fail($sformatf("flush %0d beat %0d: tdata %h tlast %b tuser %h, expected %h %b %h", image_index, beat_index,
+                     m_axis_tdata, m_axis_tlast, m_axis_tuser, expected, 1'(beat_index % 2), 11'(beat_index / 2)));
+    end
+    beat_index++;
+    last_beat_cycle = edge_cycle;
+    if (beat_index == IMAGE_BEATS) begin
+      image_end_cycle = edge_cycle;
+      image_index++;
+      images_done++;
+      beat_index = 0;
+    end
+  endtask
+
+  task automatic core_drive();
+    for (int stream = 0; stream < 4; stream++) begin
+      if (stream_taken[stream] && stream_busy[stream]) begin
+        stream_pointer[stream]++;
+        stream_accepted[stream]++;
+        stream_gap[stream] = $urandom_range(99) < gap_percent ? $urandom_range(6, 1) : 0;
+        err_valid[stream] = 1'b0;
+        if (stream_pointer[stream] == stream_end[stream])
+          stream_busy[stream] = 1'b0;
+      end
+      stream_taken[stream] = 1'b0;
+      if (offer_in_reset) begin
+        err_valid[stream] = 1'b1;
+        err_data[32*stream +: 32] = 32'h8000_0000 | 32'(stream) << 26;
+      end else if (!stream_busy[stream]) begin
+        err_valid[stream] = 1'b0;
+      end else if (stream_delay[stream] > 0) begin
+        stream_delay[stream]--;
+        err_valid[stream] = 1'b0;
+      end else if (err_valid[stream]) begin
+        err_valid[stream] = 1'b1;
+      end else if (stream_gap[stream] > 0) begin
+        stream_gap[stream]--;
+      end else begin
+        err_valid[stream] = 1'b1;
+        err_data[32*stream +: 32] = words[stream_pointer[stream]];
+      end
+    end
+
+    if (ready_percent >= 100) begin
+      m_axis_tready = 1'b1;
+    end else if (ready_bursts) begin
+      if (ready_run == 0) begin
+        ready_run = $urandom_range(40, 1);
+        ready_state = $urandom_range(99) < ready_percent;
+      end
+      ready_run--;
+      m_axis_tready = ready_state;
+    end else begin
+      m_axis_tready = $urandom_range(99) < ready_percent;
+    end
+  endtask
+
+  always begin
+    @(posedge clk);
+    cycle++;
+    #(core_period * 0.2);
+    core_drive();
+    #(core_period * 0.6);
+    core_sample();
+  end
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic start_segment(int segment);
+    for (int stream = 0; stream < 4; stream++) begin
+      if (stream_busy[stream])
+        fail($sformatf("segment %0d starts while stream %0d is busy", segment, stream));
+      stream_pointer[stream] = segment_base[segment][stream];
+      stream_end[stream] = segment_base[segment][stream] + segment_count[segment][stream];
+      stream_accepted[stream] = 0;
+      stream_gap[stream] = 0;
+      stream_delay[stream] = stream == 0 ? 0 : start_delay;
+      stream_busy[stream] = segment_count[segment][stream] > 0;
+    end
+    segment_seen = 1'b0;
+  endtask
+
+  task automatic wait_streams();
+    while (stream_busy[0] || stream_busy[1] || stream_busy[2] || stream_busy[3])
+      @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(int count);
+    for (int stream = 0; stream < 4; stream++)
+      while (stream_busy[stream] && stream_accepted[stream] < count)
+        @(posedge clk);
+  endtask
+
+  task automatic cancel_streams();
+    for (int stream = 0; stream < 4; stream++)
+      stream_busy[stream] = 1'b0;
+  endtask
+
+  // APB master: drive after the rising edge, sample before it
+  realtime apb_point;
+  int      apb_slow;
+
+  task automatic apb_align();
+    if ($realtime != apb_point) begin
+      @(posedge apb_pclk);
+      #2.0;
+      apb_point = $realtime;
+    end
+  endtask
+
+  task automatic apb_setup(bit write, logic [11:0] addr, logic [31:0] data);
+    apb_align();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    @(posedge apb_pclk);
+    #2.0;
+    apb_penable = 1'b1;
+  endtask
+
+  task automatic apb_finish(output logic [31:0] data, output logic error);
+    int  waits;
+    bit  done;
+    bit  quiet;
+    waits = 0;
+    done = 1'b0;
+    quiet = rst_n === 1'b1 && apb_presetn === 1'b1;
+    while (!done) begin
+      @(negedge apb_pclk);
+      #(APB_PERIOD / 2.0 - 4.0);
+      if ($isunknown(apb_pready))
+        fail("apb_pready unknown");
+      done = apb_pready === 1'b1;
+      data = apb_prdata;
+      error = apb_pslverr;
+      quiet = quiet && rst_n === 1'b1;
+      @(posedge apb_pclk);
+      #2.0;
+      if (!done) begin
+        waits++;
+        if (waits > 100000) begin
+          fail($sformatf("APB transfer to %h never completes", apb_paddr));
+          done = 1'b1;
+        end
+      end
+    end
+    if (quiet && waits > 6 && core_period < 10.0) begin
+      apb_slow++;
+      fail($sformatf("APB transfer to %h took %0d wait states", apb_paddr, waits));
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_point = $realtime;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, output logic error);
+    logic [31:0] unused;
+    apb_setup(1'b1, addr, data);
+    apb_finish(unused, error);
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data, output logic error);
+    apb_setup(1'b0, addr, 32'h0);
+    apb_finish(data, error);
+  endtask
+
+  always begin
+    @(negedge apb_pclk);
+    #(APB_PERIOD / 2.0 - 4.0);
+    if (apb_judge && apb_presetn === 1'b0 && apb_pready !== 1'b0)
+      fail("apb_pready set while apb_presetn is low");
+  end
+
+  // JTAG: TMS and TDI after the rising edge, TDO before it; TDO itself moves on the falling edge
+  tap_state_t tap_state;
+  realtime    tck_fall_time;
+  realtime    trst_fall_time;
+  realtime    jtag_point;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic tms);
+    case (state)
+      TAP_RESET:      return tms ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  always @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n)
+      tap_state <= TAP_RESET;
+    else
+      tap_state <= tap_next(tap_state, jtag_tms);
+  end
+
+  always @(negedge jtag_tck)
+    tck_fall_time = $realtime;
+
+  always @(negedge jtag_trst_n)
+    trst_fall_time = $realtime;
+
+  always @(jtag_tdo) begin
+    if (jtag_judge && $realtime != tck_fall_time && $realtime != trst_fall_time)
+      fail($sformatf("jtag_tdo changed to %b away from a falling edge of jtag_tck", jtag_tdo));
+  end
+
+  task automatic jtag_align();
+    if ($realtime != jtag_point) begin
+      @(posedge jtag_tck);
+      #5.0;
+      jtag_point = $realtime;
+    end
+  endtask
+
+  task automatic tck(logic tms, logic tdi, output logic tdo);
+    jtag_align();
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(negedge jtag_tck);
+    #(TCK_PERIOD / 2.0 - 5.0);
+    tdo = jtag_tdo;
+    if (jtag_judge && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && jtag_tdo !== 1'b0)
+      fail($sformatf("jtag_tdo %b outside the shift states", jtag_tdo));
+    @(posedge jtag_tck);
+    #5.0;
+    jtag_point = $realtime;
+  endtask
+
+  task automatic tck_move(logic tms);
+    logic unused;
+    tck(tms, 1'b0, unused);
+  endtask
+
+  task automatic jtag_shift(int length, logic [31:0] data, output logic [31:0] captured);
+    logic bit_out;
+    captured = '0;
+    for (int index = 0; index < length; index++) begin
+      tck(index == length - 1, data[index], bit_out);
+      captured[index] = bit_out;
+    end
+  endtask
+
+  task automatic jtag_ir(logic [3:0] code);
+    logic [31:0] captured;
+    tck_move(1'b1);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b0);
+    jtag_shift(4, 32'(code), captured);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    if (captured[3:0] !== 4'b0101)
+      fail($sformatf("Capture-IR gave %b, expected 0101", captured[3:0]));
+  endtask
+
+  task automatic jtag_dr_shift(int length, logic [31:0] data, logic [31:0] expected);
+    logic [31:0] captured;
+    logic [31:0] mask;
+    jtag_shift(length, data, captured);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    mask = length >= 32 ? 32'hFFFF_FFFF : (32'h1 << length) - 1;
+    if ((captured & mask) !== (expected & mask))
+      fail($sformatf("JTAG data register of %0d bits gave %h, expected %h", length, captured & mask, expected & mask));
+  endtask
+
+  task automatic jtag_dr(int length, logic [31:0] data, logic [31:0] expected);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    tck_move(1'b0);
+    jtag_dr_shift(length, data, expected);
+  endtask
+
+  task automatic jtag_release();
+    @(negedge jtag_tck);
+    #5.0;
+    jtag_tms = 1'b1;
+    jtag_trst_n = 1'b1;
+  endtask
+
+  // resets
+  task automatic reset_all();
+    cancel_streams();
+    offer_in_reset = 1'b0;
+    err_valid = '0;
+    m_axis_tready = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    jtag_tms = 1'b1;
+    jtag_tdi = 1'b0;
+    #0.7;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    jtag_trst_n = 1'b0;
+    core_cycles(4);
+    core_judge = 1'b1;
+    apb_judge = 1'b1;
+    beat_index = 0;
+    axis_hold = 1'b0;
+    accept_parity = -1;
+    core_cycles(8);
+    @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b1;
+    apb_point = $realtime;
+    @(posedge clk);
+    #(core_period * 0.3);
+    rst_n = 1'b1;
+    jtag_release();
+    jtag_judge = 1'b1;
+    tck_move(1'b1);
+    tck_move(1'b0);
+    core_cycles(10);
+  endtask
+
+  task automatic reset_core(int length, logic [7:0] flags, logic [11:0] addr, logic [31:0] expected);
+    logic [31:0] data;
+    logic        error;
+    @(posedge clk);
+    #(core_period * 0.45);
+    rst_n = 1'b0;
+    cancel_streams();
+    offer_in_reset = 1'b1;
+    accept_parity = -1;
+    if (beat_index > 0) begin
+      image_index++;
+      beat_index = 0;
+    end
+    if (flags[0]) begin
+      fork
+        begin
+          core_cycles(3);
+          apb_read(addr, data, error);
+          if (error !== 1'b0 || data !== expected)
+            fail($sformatf("read of %h through rst_n gave %h (error %b), expected %h", addr, data, error, expected));
+        end
+        begin
+          core_cycles(length);
+          @(negedge apb_pclk);
+          rst_n = 1'b1;
+        end
+      join
+    end else begin
+      core_cycles(length);
+      if (flags[2]) begin
+        apb_align();
+        rst_n = 1'b1;
+        apb_read(addr, data, error);
+        if (error !== 1'b0 || data !== expected)
+          fail($sformatf("read of %h in the first cycle after rst_n gave %h (error %b), expected %h", addr, data,
+                         error, expected));
+      end else begin
+        @(negedge clk);
+        #(core_period * 0.13);
+        rst_n = 1'b1;
+      end
+    end
+    core_cycles(64);
+    offer_in_reset = 1'b0;
+  endtask
+
+  task automatic reset_apb(logic [7:0] flags, logic [11:0] addr, logic [31:0] data);
+    apb_setup(!flags[0], addr, data);
+    @(posedge apb_pclk);
+    #3.0;
+    apb_presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (3) @(posedge apb_pclk);
+    #2.0;
+    apb_presetn = 1'b1;
+    apb_point = $realtime;
+  endtask
+
+  task automatic reset_jtag(int length);
+    jtag_align();
+    #3.0;
+    jtag_trst_n = 1'b0;
+    repeat (length) @(posedge jtag_tck);
+    jtag_release();
+    tck_move(1'b1);
+    tck_move(1'b0);
+  endtask
+
+  // TRST released with TMS high, then TMS 0, 1, 0, 0 on the first four edges
+  task automatic trst_idcode(logic [31:0] expected);
+    jtag_align();
+    #3.0;
+    jtag_trst_n = 1'b0;
+    repeat (2) @(posedge jtag_tck);
+    jtag_release();
+    #2.0;
+    jtag_tms = 1'b0;
+    @(posedge jtag_tck);
+    #5.0;
+    jtag_point = $realtime;
+    if (tap_state != TAP_IDLE)
+      fail("bench TAP tracking lost after TRST");
+    jtag_dr(32, 32'h0, expected);
+  endtask
+
+  // program
+  task automatic register_write(logic [11:0] addr, logic [31:0] data, logic [7:0] flags);
+    logic error;
+    apb_write(addr, data, error);
+    if (!flags[1] && error !== flags[0])
+      fail($sformatf("write of %h to %h: pslverr %b, expected %b", data, addr, error, flags[0]));
+  endtask
+
+  task automatic register_read(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, logic [7:0] flags);
+    logic [31:0] data;
+    logic        error;
+    apb_read(addr, data, error);
+    if (error !== flags[0])
+      fail($sformatf("read of %h: pslverr %b, expected %b", addr, error, flags[0]));
+    else if (!flags[0] && (data & mask) !== (expected & mask))
+      fail($sformatf("read of %h gave %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  task automatic register_poll(logic [11:0] addr, logic [31:0] value, logic [31:0] mask);
+    logic [31:0] data;
+    logic        error;
+    int          tries;
+    tries = 0;
+    do begin
+      apb_read(addr, data, error);
+      tries++;
+      if (tries > 20000) begin
+        fail($sformatf("register %h never reads %h under mask %h (last %h)", addr, value, mask, data));
+        break;
+      end
+    end while (error !== 1'b0 || (data & mask) !== value);
+  endtask
+
+  task automatic wait_images(int count);
+    while (images_done < count)
+      @(posedge clk);
+  endtask
+
+  task automatic cut_flush();
+    while (cycle - last_beat_cycle < 200)
+      @(posedge clk);
+    if (beat_index == 0 || beat_index % 2 != 0)
+      fail($sformatf("abandoned flush stopped after %0d beats, expected a whole number of rows", beat_index));
+    image_index++;
+    images_done++;
+    beat_index = 0;
+  endtask
+
+  task automatic print_figures();
+    $display("FIGURE report_cycles %0d", segment_last_cycle - segment_first_cycle + 1 + 8);
+    $display("FIGURE flush_cycles %0d", image_end_cycle - (segment_last_cycle + 8));
+    $display("FIGURE update_start_ns %0d", longint'(segment_first_time));
+    $display("FIGURE update_end_ns %0d", longint'(segment_last_time));
+  endtask
+
+  task automatic run_program();
+    logic [31:0] code;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [7:0]  flags;
+    int          pc;
+    pc = 0;
+    forever begin
+      code = ops[4*pc];
+      a = ops[4*pc+1];
+      b = ops[4*pc+2];
+      c = ops[4*pc+3];
+      flags = code[15:8];
+      if (verbose)
+        $display("%0.3f ns: operation %0d, %h %h %h %h", $realtime, pc, code, a, b, c);
+      pc++;
+      case (code[7:0])
+        OP_END:           return;
+        OP_WR:            register_write(a[11:0], b, flags);
+        OP_RD:            register_read(a[11:0], b, c, flags);
+        OP_POLL:          register_poll(a[11:0], b, c);
+        OP_SEND: begin
+          start_segment(a);
+          wait_streams();
+        end
+        OP_START:         start_segment(a);
+        OP_WAIT:          wait_streams();
+        OP_IDLE:          core_cycles(int'(a));
+        OP_MODE: begin
+          gap_percent = a;
+          ready_percent = int'(b[7:0]);
+          ready_bursts = b[8];
+          start_delay = c;
+        end
+        OP_FLUSHES:       wait_images(a);
+        OP_CUT:           cut_flush();
+        OP_JIR:           jtag_ir(a[3:0]);
+        OP_JDR:           jtag_dr(a, b, c);
+        OP_RESET:         reset_all();
+        OP_FIGURES:       print_figures();
+        OP_RST_CORE:      reset_core(a, flags, b[11:0], c);
+        OP_RST_APB:       reset_apb(flags, a[11:0], b);
+        OP_RST_JTAG:      reset_jtag(a);
+        OP_TRST_IDCODE:   trst_idcode(a);
+        OP_WAIT_ACCEPTED: wait_accepted(a);
+        OP_JTAG_TLR: begin
+          repeat (5) tck_move(1'b1);
+          tck_move(1'b0);
+        end
+        default: begin
+          fail($sformatf("unknown operation %h at %0d", code, pc - 1));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic load_case();
+    int index;
+    int base;
+    $readmemh($sformatf("tests/cases/%s_ops.hex", test), ops);
+    $readmemh($sformatf("tests/cases/%s_meta.hex", test), meta);
+    $readmemh($sformatf("tests/cases/%s_words.hex", test), words);
+    if ($isunknown(meta[0]) || $isunknown(meta[1])) begin
+      fail($sformatf("no case data for test %s", test));
+      $finish;
+    end
+    watchdog_cycles = meta[0];
+    index = 2;
+    base = 0;
+    for (int segment = 0; segment < meta[1]; segment++) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        segment_base[segment][stream] = base;
+        segment_count[segment][stream] = meta[index];
+        base += meta[index];
+        index++;
+      end
+    end
+    image_count = meta[index];
+    for (int image = 0; image < image_count; image++) begin
+      for (int row = 0; row < IMAGE_ROWS; row++) begin
+        rows[image * IMAGE_ROWS + row] = '0;
+        rows[image * IMAGE_ROWS + row][32 * (row % 8) +: 32] = meta[index + 1 + image];
+      end
+    end
+    $readmemh($sformatf("tests/cases/%s_rows.hex", test), rows);
+  endtask
+
+  initial begin
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    jtag_trst_n = 1'b1;
+    err_valid = '0;
+    err_data = '0;
+    m_axis_tready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    jtag_tms = 1'b1;
+    jtag_tdi = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    cycle = 0;
+    core_judge = 1'b0;
+    apb_judge = 1'b0;
+    jtag_judge = 1'b0;
+    offer_in_reset = 1'b0;
+    gap_percent = 0;
+    ready_percent = 100;
+    ready_bursts = 1'b0;
+    ready_run = 0;
+    ready_state = 1'b1;
+    start_delay = 0;
+    accept_parity = -1;
+    segment_seen = 1'b0;
+    segment_first_cycle = 0;
+    segment_last_cycle = 0;
+    segment_first_time = 0;
+    segment_last_time = 0;
+    image_index = 0;
+    beat_index = 0;
+    images_done = 0;
+    last_beat_cycle = 0;
+    image_end_cycle = 0;
+    axis_hold = 1'b0;
+    beat_mismatches = 0;
+    apb_point = -1.0;
+    apb_slow = 0;
+    jtag_point = -1.0;
+    tck_fall_time = -1.0;
+    trst_fall_time = -1.0;
+    for (int stream = 0; stream < 4; stream++) begin
+      stream_busy[stream] = 1'b0;
+      stream_pointer[stream] = 0;
+      stream_end[stream] = 0;
+      stream_accepted[stream] = 0;
+      stream_gap[stream] = 0;
+      stream_delay[stream] = 0;
+      stream_taken[stream] = 1'b0;
+      stream_last_cycle[stream] = -10;
+    end
+
+    if (!$value$plusargs("test=%s", test)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish;
+    end
+    verbose = $test$plusargs("verbose");
+    load_case();
+
+    fork
+      run_program();
+      begin
+        #(real'(watchdog_cycles) * core_period);
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      end
+    join_any
+    disable fork;
+
+    core_cycles(50);
+    if (image_index != image_count)
+      fail($sformatf("%0d of %0d flushes seen", image_index, image_count));
+    if (stream_busy[0] || stream_busy[1] || stream_busy[2] || stream_busy[3])
+      fail("words left unsent at the end");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
