@@ -336,11 +336,11 @@ Test
 
 ``test_mode`` comes from the TAP's SCAN register, so the chip's test controller needs only ``scan_en``, ``scan_in`` and ``scan_out``.
 In test mode a ``vcu_clock_mux`` moves the APB half of the bridge onto ``clk``, every reset synchronizer but the TAP's is bypassed by ``rst_n``, and every SRAM wrapper forces its read data to zero.
-This follows *Hybrid compression and logic BIST flow*, on keeping resets controllable and memory outputs known in test modes.
+This follows *Hybrid compression and logic BIST flow*, sections 2.1 and 2.2, on keeping resets controllable and memory outputs known in test modes.
 The TAP's reset is ``jtag_trst_n`` in every mode, so an ``rst_n`` pulse in capture cannot clear ``test_mode``.
 
 Every other flip-flop is a scan flip-flop, clock gates included (``sg13g2_slgcp_1``, test enable on ``scan_en``).
-Each slice has four chains and the top eight, placement-ordered and within 5% of each other in length, as *Logic BIST coverage and test time* recommends for shift time.
+Each slice has four chains and the top eight, placement-ordered and within 5% of each other in length, as *Logic BIST coverage and test time*, section Key points, item 3, recommends for shift time.
 Top chain j runs through slice chains 2(j mod 2) and 2(j mod 2)+1 of slice j div 2, and through the top's own flip-flops near that slice's column.
 A lockup latch (``sg13g2_dllrq_1``) ends every slice chain at the slice's ``scan_out`` pin, and one stands wherever a chain passes between the ``clk`` branch and the muxed APB branch.
 
