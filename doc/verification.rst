@@ -1,0 +1,175 @@
+Hermitcrab-VCU verification
+===========================
+
+The top level ``vcu_top`` is verified by one self-checking testbench, ``tb/vcu_tb.sv``, written from the specification and the interface manual.
+It drives every port of the top, instantiated as ``dut`` with its default parameters, and judges the design only at its ports.
+Expected values come from the reference model ``model/vcu_model.py``, which computes the band lookup, pilots, coefficient and P updates, report rules, commands and the flush stream bit-exactly.
+The slices are tested where they stand in the top, so the same runs cover both hardened levels.
+
+Reference model
+---------------
+
+The model is plain Python 3 and holds the state that the ports and registers expose: the rows of the four slices, the registers, the pilot states and the report state of each stream.
+Commands complete at once in the model, and the testbench waits for them with status polls.
+``model/test_vcu_model.py`` checks the model against values worked by hand from the specification:
+
+* the worked table of section Function (sign-error LMS, mu = 32, e = 5 + 5j) for all four pilot phases;
+* rounding of ties towards plus infinity, and sgn(0) = 0;
+* the shift s for P = 0, 1, 2^17 and 2^31, and P settling at 200 * 2^16 with s = 7 under a steady 10 + 10j error;
+* a zero step for P = 0 under normalized LMS, for the largest errors;
+* saturation of both parts at both limits;
+* the pilot sequence, its period of 65,535 and the zero state;
+* dropped words, a dropped last word, abort, BIST and the flush beat order.
+
+It runs with ``python3 -m unittest discover -s model``.
+
+Stimulus and expected data
+--------------------------
+
+``model/gen_cases.py`` writes four files for each run into ``tests/cases``, each opening with a comment line that names the generator.
+The generator describes each run as a program, applies the same steps to the model, and records what the model predicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``NAME_ops.hex``
+     - the program, four words an operation: opcode and flags, then three arguments
+   * - ``NAME_meta.hex``
+     - the watchdog in core cycles, the word counts of each stream in each segment, and the default P of each expected flush
+   * - ``NAME_words.hex``
+     - the error words, segment by segment and stream 0 to 3 within a segment
+   * - ``NAME_rows.hex``
+     - the expected rows of each flush, listed by address where they differ from zero coefficients with the default P on the diagonal
+
+The operations are register writes and reads with their expected data and ``apb_pslverr``, status polls, sending a segment of words in the foreground or background, waits for flushes, TAP instruction and data register shifts, resets of each domain, and settings of the stream gaps and ``m_axis_tready``.
+The testbench reads the files with ``$readmemh``, so a run needs no other input than ``+test=NAME``.
+After a change to the model or the generator, ``python3 model/gen_cases.py`` rewrites every file.
+
+Testbench
+---------
+
+The core clock period comes from ``+period_ns``; ``apb_pclk`` runs at 20 ns and ``jtag_tck`` at 50 ns, with start phases chosen so that no edges of the three clocks align.
+Inputs change a fifth of a period after the rising edge of their clock and outputs are sampled a fifth of a period before it.
+Nothing is judged before a reset has acted, so the testbench also serves for netlists started from random states.
+Each run has a watchdog and stops after ten failures.
+A run passes when its last line is ``BENCH PASS``.
+
+Besides the checks that each program makes, these hold in every run:
+
+* no error word is accepted on one stream in two adjacent cycles, nor while the stream is not offering one;
+* ``err_ready`` and ``m_axis_tvalid`` are 0 while ``rst_n`` is low, and no word is accepted during the reset or in the 64 cycles after it, while the rows are invalid;
+* no word is accepted and ``err_ready`` is 0 while a flush is between its first beat and its last 40 beats;
+* every flush beat matches the expected row, half and ``m_axis_tuser``, ``m_axis_tlast`` marks beat 1, and ``m_axis_tvalid`` and the payload hold until ``m_axis_tready``;
+* ``apb_pready`` is 0 while ``apb_presetn`` is low, and a transfer completes within six wait states while both resets are released;
+* ``jtag_tdo`` changes only on a falling edge of ``jtag_tck`` (or at a TAP reset), and is 0 outside Shift-IR and Shift-DR;
+* Capture-IR loads 0101 on every instruction shift;
+* the handshake outputs are never unknown after reset.
+
+The SRAM wrapper's assertion on ``A_MEN`` and ``A_BIST_MEN`` around every change of ``A_BIST_EN`` is active in every run, and so are the RTL's own assertions.
+
+Runs
+----
+
+The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazards``, ``+test=bands``, ``+test=resets``, ``+test=apb``, ``+test=jtag``, ``+test=mbist``, ``+test=misroute`` and ``+test=skew``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - findings
+   * - workload
+     - One full report of 32,768 samples at the full rate on all four streams, every row's 16 tones back to back, both rules in the band table, then the auto-flush with the precoder always ready. Every beat is checked, and the run prints ``report_cycles``, ``flush_cycles``, ``update_start_ns`` and ``update_end_ns``.
+     -
+   * - stalls
+     - Two reports with random gaps on the error streams, each flushed with random ``m_axis_tready``, once per cycle and once in runs of up to 40 cycles.
+     - R2
+   * - hazards
+     - Four reports, each after a ``pilot_load`` that gives every disturber a different one of the four pilot phases. Each stream sends one row's 16 tones back to back, rows repeating at distances of 2, 3, 4 and 5 slots, random row orders, and a row whose tones fall in two bands of different rules. Coefficients written near both limits by row writes saturate.
+     - R1
+   * - bands
+     - A clear with ``P_INIT`` = 0 followed by normalized samples, averaging shifts 0 and 16 (and a write of 31, which stores 16), tones in no band, disabled bands, bands whose starts are out of order, and 26 reports of a steady 10 + 10j error under normalized LMS from P = 0 that move every coefficient of the row. Rows are read back through the indirect access and flushed.
+     - R11, C1
+   * - resets
+     - ``rst_n`` in mid-traffic with an APB read waiting through it, and again with a read in the first cycle after it; the ports refuse words during and after it until a clear. ``apb_presetn`` during a write in mid-traffic and during a read while a row read waits for a flush, each followed by an access in the first cycle after release. ``jtag_trst_n`` in mid-traffic, and while ``test_mode`` is set, where it clears ``test_mode`` and an ``rst_n`` pulse does not. Every report is flushed and checked.
+     - R4, R8, C4
+   * - apb
+     - The reset value of every register, a write and read back of every writable field, ignored address bits 1:0, unmapped addresses, writes to read-only registers, commands with no bit or two bits, commands refused before the rows are valid, during a clear, during a flush, during BIST and while a report is active, indirect row reads and writes on every slice, a report paused by row accesses, and the counters and status bits.
+     -
+   * - jtag
+     - IDCODE after reset, IDCODE after ``jtag_trst_n`` released with TMS high and followed at once by TMS = 0, 1, 0, 0, BYPASS for its code and six unused codes, SCAN setting and clearing ``test_mode`` and Test-Logic-Reset clearing it, MBIST idle, started by bit 0, busy and done, and ``jtag_trst_n`` while the results stand.
+     - C5
+   * - mbist
+     - BIST from the register file and from the TAP, each started in mid-traffic, both passing on all 16 SRAMs, leaving every row zero and abandoning the report. BIST during a flush, which ends after whole rows and sets ``flush_abandoned``. A clear during a flush, which waits for the flush's last row. A clear in mid-traffic.
+     - R3, C6
+   * - misroute
+     - Misrouted words on every stream, counted in ``DROPPED``, with the last word of stream 2 misrouted. An abort with the four streams at different positions, including one that has delivered its last word and one that has sent nothing, then a clean report checked against the model. An abort with no report active, and a pilot reload between reports.
+     - R5, C3
+   * - skew
+     - Stream 0 about 150 cycles ahead of the others and running into the next report, held until the report and its auto-flush end. Without auto-flush, stream 3 running ahead with random gaps on every stream.
+     - R7
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - covered by
+   * - R1, conjugate pilot product
+     - the model's unit test of the worked table, and run hazards
+   * - R2, precoder stall during a flush
+     - run stalls, and the flush checks of every run
+   * - R3, BIST and clear against traffic
+     - run mbist, and the SRAM wrapper's assertion in every run
+   * - R4, ``jtag_trst_n`` and ``rst_n`` in test mode
+     - run resets; the ``rst_n`` pulse in a capture cycle belongs to the scan shift simulation
+   * - R5, misrouted last word
+     - run misroute
+   * - R6, slice side channels
+     - not a simulation; the slice's global route
+   * - R7, stream running into the next report
+     - run skew, and the check that no word is accepted during a flush
+   * - R8, ``apb_presetn`` during an indirect read
+     - run resets
+   * - R9, four lanes
+     - not run, see below
+   * - R10, scan wire
+     - not a simulation; the scan-wire script on the routed layouts
+   * - R11, P = 0 after a clear
+     - run bands
+   * - C1, scale of P
+     - the model's unit test, and run bands
+   * - C2, phase kept in the top alone
+     - the slice's assertion that a read and a write never meet, active in every run
+   * - C3, abort with streams at different positions
+     - run misroute
+   * - C4, ``rst_n`` during a write and ``apb_presetn`` of the bridge
+     - run resets
+   * - C5, TAP acting on the first edge after ``jtag_trst_n``
+     - run jtag
+   * - C6, clear or BIST during a flush
+     - run mbist
+
+Not run
+-------
+
+R9 needs ``LANES`` = 4, and the design uses 8; the testbench overrides no parameter, so the hazard runs at four lanes would need a second configuration of the design.
+R6 and R10 are properties of the layout and are judged there.
+A BIST request from the APB and the TAP in the same cycle cannot be aimed at from the ports, whose clocks are unrelated, and is not run.
+The scan chains are not exercised here; ``scan_en`` and ``scan_in`` stay at 0.
+
+Choices where the documents are silent
+--------------------------------------
+
+The testbench relies on none of the following, or expects the outcome given.
+
+* A write to a read-only register is not checked for ``apb_pslverr``, only for leaving the register unchanged.
+* ``FLUSHES`` is not read after a flush that BIST abandoned, since the documents do not say whether it counts.
+* No report starts with a misrouted word, and no discarded word of an abandoned report is misrouted, since the documents do not say whether those count as accepted or dropped.
+* ``report_active`` is not judged while a report is being abandoned.
+* After a command, ``STATUS`` is judged only once a poll has seen the command finish, except for the busy bit that the interface manual promises right after the command's transfer.
+* A word may be accepted in either phase of the core clock; only the rate of one word every two cycles on a stream is checked.
