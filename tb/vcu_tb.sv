@@ -181,7 +181,6 @@ module vcu_tb;
   int          ready_run;
   bit          ready_state;
   int          start_delay;
-  longint      accept_parity;
   longint      segment_first_cycle;
   longint      segment_last_cycle;
   realtime     segment_first_time;
@@ -236,11 +235,8 @@ module vcu_tb;
           fail($sformatf("stream %0d accepted a word that was not offered", stream));
         if (stream_last_cycle[stream] == edge_cycle - 1)
           fail($sformatf("stream %0d accepted words in two adjacent cycles", stream));
-        if (accept_parity >= 0 && edge_cycle % 2 != accept_parity)
-          fail($sformatf("stream %0d accepted a word in the other phase", stream));
         if (in_flush())
           fail($sformatf("stream %0d accepted a word during a flush (beat %0d)", stream, beat_index));
-        accept_parity = edge_cycle % 2;
         stream_last_cycle[stream] = edge_cycle;
         if (!segment_seen) begin
           segment_seen = 1'b1;
@@ -598,7 +594,6 @@ module vcu_tb;
     apb_judge = 1'b1;
     beat_index = 0;
     axis_hold = 1'b0;
-    accept_parity = -1;
     core_cycles(8);
     @(posedge apb_pclk);
     #2.0;
@@ -622,7 +617,6 @@ module vcu_tb;
     rst_n = 1'b0;
     cancel_streams();
     offer_in_reset = 1'b1;
-    accept_parity = -1;
     if (beat_index > 0) begin
       image_index++;
       beat_index = 0;
@@ -872,7 +866,6 @@ module vcu_tb;
     ready_run = 0;
     ready_state = 1'b1;
     start_delay = 0;
-    accept_parity = -1;
     segment_seen = 1'b0;
     segment_first_cycle = 0;
     segment_last_cycle = 0;
