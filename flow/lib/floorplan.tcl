@@ -59,18 +59,46 @@ proc place_fixed_macro {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# hard keep-out around a macro, in whole rows vertically
-proc macro_keepout {inst margin_x margin_y} {
-  set box [$inst getBBox]
-  set core [[ord::get_db_block] getCoreArea]
-  set x0 [expr {max([microns [$box xMin]] - $margin_x, [microns [$core xMin]])}]
-  set y0 [expr {max([microns [$box yMin]] - $margin_y, [microns [$core yMin]])}]
-  set x1 [expr {min([microns [$box xMax]] + $margin_x, [microns [$core xMax]])}]
-  set y1 [expr {min([microns [$box yMax]] + $margin_y, [microns [$core yMax]])}]
-  create_blockage -region [list $x0 $y0 $x1 $y1]
-}
-
 proc write_stage {name} {
   write_db $::env(BUILD)/$name.odb
   write_def $::env(BUILD)/$name.def
+}
+
+# the strap of a supply net on a layer nearest the north or south edge
+proc outer_strap {net_name layer edge} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set best ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {$best eq "" || ($edge eq "north" && [$box yMax] > [$best yMax]) || ($edge eq "south" && [$box yMin] < [$best yMin])} {
+        set best $box
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "$net_name has no strap on $layer"
+  }
+  return $best
+}
+
+# a supply pin on a strap, where the chip's grid feeds it
+proc add_supply_tap {net_name layer x strap length} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+  set pin [odb::dbBPin_create $bterm]
+  set half [dbu [expr {$length / 2.0}]]
+  set center [dbu $x]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+    [expr {$center - $half}] [$strap yMin] [expr {$center + $half}] [$strap yMax]
+  $pin setPlacementStatus FIRM
 }

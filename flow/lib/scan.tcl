@@ -7,8 +7,9 @@ set ::lockup_master sg13g2_dllrq_1
 set ::tie_high_master sg13g2_tiehi
 
 proc excluded_from_scan {name patterns} {
+  set plain [string map {\\ ""} $name]
   foreach pattern $patterns {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern $plain]} {
       return 1
     }
   }
@@ -94,7 +95,17 @@ proc u_order {flops strip} {
   return [concat [serpentine $west $strip down] [serpentine $east $strip up]]
 }
 
+# strips about as high as the flops lie apart, when no height is given
 proc serpentine {flops strip direction} {
+  if {[llength $flops] == 0} {
+    return {}
+  }
+  if {$strip eq "auto"} {
+    set xs [lmap inst $flops {inst_x $inst}]
+    set ys [lmap inst $flops {inst_y $inst}]
+    set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
+    set strip [expr {max(1, int(sqrt(2.0 * $area / [llength $flops])))}]
+  }
   set strips [dict create]
   foreach inst $flops {
     dict lappend strips [expr {[inst_y $inst] / $strip}] $inst
@@ -135,8 +146,8 @@ proc q_net {inst} {
   return $net
 }
 
-# the scan out port leaves whatever drove it and takes the lockup latch
-proc free_scan_out {port} {
+# the scan out port leaves whatever drove it and joins the chain's last net
+proc connect_scan_out {port net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
@@ -144,10 +155,8 @@ proc free_scan_out {port} {
     $bterm disconnect
     foreach iterm [$old getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getType] eq "CORE_TIELOW" || [[$inst getMaster] getName] eq "sg13g2_tielo"} {
-        if {[llength [$old getITerms]] == 1} {
-          odb::dbInst_destroy $inst
-        }
+      if {[[$inst getMaster] getName] eq "sg13g2_tielo" && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy $inst
       }
     }
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
@@ -156,61 +165,143 @@ proc free_scan_out {port} {
       $old rename "${port}_unused"
     }
   }
-  set net [$block findNet $port]
-  if {$net eq "NULL"} {
-    set net [new_net $port]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && [$block findNet $port] eq "NULL"} {
+    $net rename $port
   }
   $bterm connect $net
-  return $net
 }
 
-proc add_lockup {name data_net clock_net out_net near} {
+proc add_lockup {name data_net clock_net near} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set latch [odb::dbInst_create $block [$db findMaster $::lockup_master] $name]
   set tie [odb::dbInst_create $block [$db findMaster $::tie_high_master] ${name}_tie]
   set tie_net [new_net ${name}_reset_b]
+  set out_net [new_net ${name}_q]
   [$latch findITerm D] connect $data_net
   [$latch findITerm GATE_N] connect $clock_net
   [$latch findITerm RESET_B] connect $tie_net
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm Q] connect $out_net
   foreach inst [list $latch $tie] {
-    $inst setLocation {*}[$near getLocation]
+    $inst setLocation {*}$near
     $inst setPlacementStatus PLACED
   }
-  return $latch
+  return $out_net
 }
 
-# chain k: scan_in[k], its flops in U order, a lockup latch, scan_out[k]
+# a block's chain input leaves whatever the netlist tied it to
+proc block_scan_in {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc block_scan_out {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    if {$net ne "NULL"} {
+      $iterm disconnect
+    }
+    set net [new_net "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# elements of a chain: {flop INST}, {block INST IN OUT} and {lockup CLOCK_NET}
+proc stitch_chain {index scan_in scan_out elements} {
+  set block [ord::get_db_block]
+  set previous [port_net $scan_in]
+  set xy [bterm_xy [$block findBTerm $scan_in]]
+  set wire 0
+  set length 0
+  set first ""
+  set last ""
+  set lockups 0
+  foreach element $elements {
+    lassign $element kind inst in out
+    switch $kind {
+      flop {
+        [$inst findITerm SCD] connect $previous
+        set previous [q_net $inst]
+        set here [$inst getLocation]
+        incr length
+      }
+      block {
+        block_scan_in $inst $in $previous
+        set here [iterm_xy [$inst findITerm $in]]
+        set wire [expr {$wire + abs([lindex $here 0] - [lindex $xy 0]) + abs([lindex $here 1] - [lindex $xy 1])}]
+        set previous [block_scan_out $inst $out]
+        set here [iterm_xy [$inst findITerm $out]]
+        set xy $here
+        incr length [dict get $::block_chain_lengths [[$inst getMaster] getName] $in]
+      }
+      lockup {
+        set previous [add_lockup "scan_lockup_${index}_$lockups" $previous $inst $xy]
+        incr lockups
+        set here $xy
+      }
+    }
+    set wire [expr {$wire + abs([lindex $here 0] - [lindex $xy 0]) + abs([lindex $here 1] - [lindex $xy 1])}]
+    set xy $here
+    if {$kind ne "lockup"} {
+      if {$first eq ""} {
+        set first [$inst getName]
+      }
+      set last [$inst getName]
+    }
+  }
+  connect_scan_out $scan_out $previous
+  set end_xy [bterm_xy [$block findBTerm $scan_out]]
+  set wire [expr {$wire + abs([lindex $end_xy 0] - [lindex $xy 0]) + abs([lindex $end_xy 1] - [lindex $xy 1])}]
+  return [list $length [microns $wire] $lockups $first $last]
+}
+
 proc stitch_chains {chains report} {
   set channel [open $report w]
-  puts $channel [format "%-6s %6s %12s  %s" chain flops wire_um "first ... last"]
+  puts $channel [format "%-6s %7s %8s %10s  %s" chain length lockups wire_um "first ... last"]
   set total 0
-  for {set k 0} {$k < [llength $chains]} {incr k} {
-    lassign [lindex $chains $k] scan_in scan_out members
-    set previous [port_net $scan_in]
-    set wire 0.0
-    set from [[ord::get_db_block] findBTerm $scan_in]
-    set last_xy [bterm_xy $from]
-    foreach inst $members {
-      [$inst findITerm SCD] connect $previous
-      set previous [q_net $inst]
-      set xy [$inst getLocation]
-      set wire [expr {$wire + abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])}]
-      set last_xy $xy
-    }
-    set last [lindex $members end]
-    set clock_net [[$last findITerm CLK] getNet]
-    set out_net [free_scan_out $scan_out]
-    add_lockup "scan_lockup_$k" $previous $clock_net $out_net $last
-    set end_xy [bterm_xy [[ord::get_db_block] findBTerm $scan_out]]
-    set wire [microns [expr {$wire + abs([lindex $end_xy 0] - [lindex $last_xy 0]) + abs([lindex $end_xy 1] - [lindex $last_xy 1])}]]
-    puts $channel [format "%-6d %6d %12.0f  %s ... %s" $k [llength $members] $wire [[lindex $members 0] getName] [$last getName]]
-    incr total [llength $members]
+  set index 0
+  foreach chain $chains {
+    lassign $chain scan_in scan_out elements
+    lassign [stitch_chain $index $scan_in $scan_out $elements] length wire lockups first last
+    puts $channel [format "%-6d %7d %8d %10.0f  %s ... %s" $index $length $lockups $wire $first $last]
+    incr total $length
+    incr index
   }
   puts $channel "total $total"
   close $channel
+  puts [exec cat $report]
+}
+
+proc clock_net_of {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+
+# lengths of a block's chains, by its scan input pins, from its own chain report
+proc read_block_chains {master report count} {
+  set channel [open $report r]
+  set lengths {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\d+)\s+(\d+)\s} $line - index length]} {
+      dict set ::block_chain_lengths $master "scan_in\[$index\]" $length
+      lappend lengths $length
+    }
+  }
+  close $channel
+  if {[llength $lengths] != $count} {
+    error "$report lists [llength $lengths] chains of $master, not $count"
+  }
+  return $lengths
 }
 
 proc bterm_xy {bterm} {
@@ -227,6 +318,70 @@ proc chains_by_column {flops count strip} {
   for {set k 0} {$k < $count} {incr k} {
     set end [expr {($total * ($k + 1)) / $count}]
     lappend groups [u_order [lrange $by_x $start [expr {$end - 1}]] $strip]
+    set start $end
+  }
+  return $groups
+}
+
+# the port or cell that a flop's clock comes from, through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [clock_net_of $inst]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+  return ""
+}
+
+# equal shares by x; the flops of the given clock root first, a lockup latch before and after the others
+proc top_chain_groups {flops count strip root} {
+  set by_x [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} $flops]
+  set total [llength $by_x]
+  set groups {}
+  set start 0
+  for {set k 0} {$k < $count} {incr k} {
+    set end [expr {($total * ($k + 1)) / $count}]
+    set main {}
+    set other {}
+    foreach inst [lrange $by_x $start [expr {$end - 1}]] {
+      if {[clock_root $inst] eq $root} {
+        lappend main $inst
+      } else {
+        lappend other $inst
+      }
+    }
+    set elements [lmap inst [serpentine $main $strip down] {list flop $inst}]
+    if {[llength $other] > 0} {
+      set ordered [serpentine $other $strip down]
+      if {[llength $main] > 0} {
+        lappend elements [list lockup [clock_net_of [lindex $main end]]]
+      }
+      lappend elements {*}[lmap inst $ordered {list flop $inst}]
+      lappend elements [list lockup [clock_net_of [lindex $ordered end]]]
+    }
+    lappend groups $elements
     set start $end
   }
   return $groups

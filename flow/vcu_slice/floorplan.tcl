@@ -62,9 +62,8 @@ place_fixed_macro [lindex $srams 1] $sram_x $y1 MX
 place_fixed_macro [lindex $srams 2] $sram_x $y2 R0
 place_fixed_macro [lindex $srams 3] $sram_x $y3 MX
 
-# keep-outs, wider on the pin edge facing the band
+# keep-outs: rows are cut around each SRAM, and a band row wide on its pin edge is blocked
 foreach inst $srams orient {R0 MX R0 MX} {
-  macro_keepout $inst $keepout_x $keepout_y
   set box [$inst getBBox]
   set x0 [expr {[microns [$box xMin]] - $keepout_x}]
   set x1 [expr {[microns [$box xMax]] + $keepout_x}]
@@ -76,15 +75,8 @@ foreach inst $srams orient {R0 MX R0 MX} {
     create_blockage -region [list $x0 $edge $x1 [expr {$edge + $keepout_pins}]]
   }
 }
-set gap_y0 [expr {$y2 + $sram_height}]
-create_blockage -region [list $core_x0 $gap_y0 $core_x1 $y1]
-
-# side channels: partial blockages beside each SRAM pair and lone SRAM
-foreach {bottom top} [list $y3 [expr {$y3 + $sram_height}] $y2 [expr {$y1 + $sram_height}] $y0 [expr {$y0 + $sram_height}]] {
-  create_blockage -region [list $core_x0 $bottom [expr {$sram_x - $keepout_x}] $top] -max_density $channel_density
-  create_blockage -region [list [expr {$sram_x + $sram_width + $keepout_x}] $bottom $core_x1 $top] -max_density $channel_density
-}
-cut_rows -halo_width_x $keepout_x -halo_width_y $keepout_y
+# the side channels hold no rows, so the grid drops no via stacks across their tracks
+cut_rows -halo_width_x [expr {$core_x1 - $sram_x - $sram_width + $keepout_x}] -halo_width_y $keepout_y
 
 # pins on the north edge, in groups from west to east
 set die_width [expr {$core_x1 + $die_margin_x}]

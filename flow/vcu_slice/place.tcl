@@ -10,11 +10,14 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 remove_buffers
 global_placement -timing_driven -density $place_density
 
-# four chains by column, each down and up again to the north edge
-set groups [chains_by_column [scan_flops $scan_exclude] $scan_chain_count [dbu $scan_strip]]
+# four chains by column, each down and up again to the north edge, each ending in a lockup latch
+set groups [chains_by_column [scan_flops $scan_exclude] $scan_chain_count $scan_strip]
 set chains {}
 for {set k 0} {$k < $scan_chain_count} {incr k} {
-  lappend chains [list "scan_in\[$k\]" "scan_out\[$k\]" [avoid_sync_end [lindex $groups $k] $sync_first_stages]]
+  set flops [avoid_sync_end [lindex $groups $k] $sync_first_stages]
+  set elements [lmap inst $flops {list flop $inst}]
+  lappend elements [list lockup [clock_net_of [lindex $flops end]]]
+  lappend chains [list "scan_in\[$k\]" "scan_out\[$k\]" $elements]
 }
 stitch_chains $chains $::env(BUILD)/reports/3_scan_chains.txt
 global_connect

@@ -15,9 +15,6 @@ set keepout_x 1.92
 set keepout_y 3.78
 set keepout_pins 7.56
 
-# side channels beside the SRAMs are mostly for wires
-set channel_density 25
-
 # pins, west to east along the north edge
 set pin_layer Metal4
 set pin_groups {
@@ -35,7 +32,7 @@ set scan_enable scan_en
 set scan_chain_count 4
 set scan_exclude {}
 set sync_first_stages {*stage1*}
-set scan_strip 15.12
+set scan_strip auto
 
 # placement
 set place_density 0.62

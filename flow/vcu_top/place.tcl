@@ -1,0 +1,39 @@
+foreach file [glob $::env(FLOW_DIR)/lib/*.tcl] {
+  source $file
+}
+source $::env(FLOW_DIR)/vcu_top/setup.tcl
+
+load_stage $::env(BUILD)/2_floorplan.odb
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# synthesis buffers go, placement buffers anew
+remove_buffers
+global_placement -timing_driven -density $place_density
+
+# chain j: the top's flops in the j-th eighth by x, then chains 2(j mod 2) and 2(j mod 2)+1 of slice j div 2
+read_block_chains $slice_master $::env(SLICE_CHAINS) $slice_chains
+set slices [instances_of $slice_master]
+set groups [top_chain_groups [scan_flops $scan_exclude] $scan_chain_count $scan_strip clk]
+set chains {}
+for {set j 0} {$j < $scan_chain_count} {incr j} {
+  set slice [lindex $slices [expr {$j / 2}]]
+  set first [expr {2 * ($j % 2)}]
+  set elements [lindex $groups $j]
+  foreach chain [list $first [expr {$first + 1}]] {
+    lappend elements [list block $slice "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  }
+  lappend chains [list "scan_in\[$j\]" "scan_out\[$j\]" $elements]
+}
+stitch_chains $chains $::env(BUILD)/reports/3_scan_chains.txt
+global_connect
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+require_constrained_endpoints
+require_legal_macros
+require_connected_supplies {VDD VSS}
+
+report_stage 3_place
+write_stage 3_place
