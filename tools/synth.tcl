@@ -26,6 +26,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# modules are optimized across their borders, and their cells keep the module's path for the counts
+set_keep_hierarchy -all -across
+
 # sources
 set in [open $file_list]
 set files [split [string trim [read $in]]]
@@ -41,9 +44,9 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_estimate > $out_dir/estimate.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
-write_netlist $out_dir/$level.v
+write_netlist -flat -paths $out_dir/$level.v
 
-# cell counts by unit, the level's own cells under "top"
+# cell counts by unit (instance of the level, copies of a generate loop together), the level's own cells under "top"
 proc value {table key {default 0}} {
   if {[dict exists $table $key]} { return [dict get $table $key] }
   return $default
@@ -53,7 +56,7 @@ set units {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set unit top
-  if {[regexp {^([^.]+)\.} $name -> first]} { set unit $first }
+  if {[regexp {^([^./]+)[./]} $name -> first]} { regsub -all {\[[0-9]+\]} $first {} unit }
   set kind logic
   if {[get_property $cell is_macro]} {
     set kind macro
