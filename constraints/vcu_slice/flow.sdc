@@ -1,0 +1,9 @@
+# test_mode and scan_en are left free, so that layout closes every mode at once
+# and repairs hold on the shift paths
+set clk_period 8.333
+
+# scan_out feeds only scan inputs of the top, which carry data at 40 ns alone
+set scan_in_budget 4.2
+set scan_out_budget 0.0
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,5 @@
+set clk_period 8.333
+set test_mode_value 0
+set scan_en_value 0
+
+source [file join [file dirname [info script]] common.sdc]
