@@ -1,0 +1,93 @@
+{
+  "top": "vcu_top",
+  "files": [
+    "rtl/vcu_sync.sv",
+    "rtl/vcu_clock_gate.sv",
+    "rtl/vcu_reset_sync.sv",
+    "rtl/vcu_sram_512x64.sv",
+    "rtl/vcu_power_unit.sv",
+    "rtl/vcu_coef_lane.sv",
+    "rtl/vcu_coef_pipe.sv",
+    "rtl/vcu_step_unit.sv",
+    "rtl/vcu_flush_unit.sv",
+    "rtl/vcu_march_engine.sv",
+    "rtl/vcu_slice.sv",
+    "rtl/vcu_clock_mux.sv",
+    "rtl/vcu_input_stage.sv",
+    "rtl/vcu_apb_bridge.sv",
+    "rtl/vcu_bist_ctrl.sv",
+    "rtl/vcu_credit_fifo.sv",
+    "rtl/vcu_flush_ctrl.sv",
+    "rtl/vcu_flush_merge.sv",
+    "rtl/vcu_pilot_gen.sv",
+    "rtl/vcu_quiesce.sv",
+    "rtl/vcu_regfile.sv",
+    "rtl/vcu_report_ctrl.sv",
+    "rtl/vcu_tap.sv",
+    "rtl/vcu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vcu_tb",
+    "files": [
+      "tb/vcu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vcu_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "vcu_slice"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/vcu_top/setup.tcl",
+    "sdc": [
+      "constraints/vcu_top/flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,89 @@
+include = "signoff/vcu_top.limits.toml"
+design = "designs/vcu_top.json"
+
+[files]
+synth = "build/vcu_top/1_synth.v"
+def = "build/vcu_top/6_final.def"
+gds = "build/vcu_top/6_final.gds"
+
+# modes, function first
+[[mode]]
+name = "func"
+sdc = ["constraints/vcu_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vcu_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vcu_top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vcu_top/bist.sdc"]
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "vcu_slice"
+lef = "build/vcu_slice/abstract/vcu_slice.lef"
+gds = "build/vcu_slice/6_final.gds"
+lib = { slow = "build/vcu_slice/abstract/vcu_slice_slow.lib", typical = "build/vcu_slice/abstract/vcu_slice_typ.lib", fast = "build/vcu_slice/abstract/vcu_slice_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+stage = "layout"
+reason = "scan flip-flops, chains and lockup latches are added by the layout flow, which also joins the slices' chains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands wherever a chain passes between the clk branch and the muxed apb branch"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each domain and slice"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan the core reset bypasses every synchronizer but the tap's and is timed as a port"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+reason = "the apb reset is asserted asynchronously and released through synchronizers on apb_pclk and clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_q*", "u_apb_bridge.ack_q*", "u_tap.bist_toggle*", "u_bist_ctrl.result_done*", "bist_busy*"]
+reason = "bridge request and acknowledge, bist start toggle, bist done and busy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.addr_hold*", "u_apb_bridge.write_hold*", "u_apb_bridge.wdata_hold*"]
+reason = "held by the apb half while the request is up, and read only after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.rdata_q*", "u_apb_bridge.error_q*"]
+reason = "held by the core half while the acknowledge is up, and seen at the apb ports only after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.result_fail*"]
+reason = "static while bist done is 1, and captured by the tap only after done's synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode*"]
+reason = "set over jtag before a test starts and held through it"
