@@ -740,6 +740,9 @@ def case_mbist():
     case.op(OP_CUT)
     model.flush_abandoned = 1
     case.rd(vm.STATUS)
+    case.wr(vm.STATUS, 0x7F)
+    case.wr(vm.CTRL, 1)
+    case.rd(vm.STATUS)
     case.wr(vm.STATUS, vm.FLUSH_ABANDONED)
     case.rd(vm.STATUS)
     case.rd(vm.BIST_RESULT)
