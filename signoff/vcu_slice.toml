@@ -29,7 +29,7 @@ sdc = ["constraints/vcu_slice/bist.sdc"]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
-output_ns = [0.0, 0.0]         # feeds only scan inputs of the top, which scan_en deselects
+output_ns = [0.0, 1.0]         # feeds only scan inputs of the top, which scan_en deselects
 driver = "sg13g2_buf_4"
 load_ff = 20
 

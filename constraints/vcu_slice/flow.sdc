@@ -2,8 +2,9 @@
 # and repairs hold on the shift paths
 set clk_period 8.333
 
-# scan_out feeds only scan inputs of the top, which carry data at 40 ns alone
+# scan_out feeds only scan inputs of the top, which carry data at 40 ns alone, so its
+# budget covers no more than the wire to them
 set scan_in_budget 4.2
-set scan_out_budget 0.0
+set scan_out_budget 1.0
 
 source [file join [file dirname [info script]] common.sdc]
