@@ -1,0 +1,89 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+LEVELS := vcu_slice vcu_top
+BUILD  := build
+
+.PHONY: all rtl-lint synth eq bench early clean-synth FORCE
+all: synth eq
+
+# rtl of each level, in the order of its design file
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SLICE_RTL := $(call rtl_files,vcu_slice)
+TOP_RTL   := $(call rtl_files,vcu_top)
+
+# A stage reruns when the content of its inputs changes, never on dates alone:
+# the stamp holds the sha256 of the inputs and the settings, and is rewritten
+# only when that sum changes.
+define content_stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(2)'; sha256sum $(1); } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+# file lists
+$(BUILD)/%/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call rtl_files,$*) > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+
+# lint
+rtl-lint: $(BUILD)/vcu_slice/rtl.f $(BUILD)/vcu_top/rtl.f
+	$(call rtl_lint,vcu_slice,$(BUILD)/vcu_slice/rtl.f,$(BUILD)/vcu_slice/cell_stubs.v)
+	$(call rtl_lint,vcu_top,$(BUILD)/vcu_top/rtl.f,$(BUILD)/vcu_top/cell_stubs.v)
+
+# synthesis
+SLICE_SDC := constraints/vcu_slice/flow.sdc
+TOP_SDC   := constraints/vcu_top/flow.sdc
+synth: $(BUILD)/vcu_slice/synth/vcu_slice.v $(BUILD)/vcu_top/synth/vcu_top.v
+
+$(BUILD)/vcu_slice/synth/inputs.sha: FORCE
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) constraints/vcu_slice/common.sdc tools/synth.tcl,$(SYNTH))
+
+$(BUILD)/vcu_top/synth/inputs.sha: FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) constraints/vcu_top/common.sdc tools/synth.tcl,$(SYNTH))
+
+$(BUILD)/vcu_slice/synth/vcu_slice.v: $(BUILD)/vcu_slice/synth/inputs.sha $(BUILD)/vcu_slice/rtl.f
+	$(call synthesize,vcu_slice,$(BUILD)/vcu_slice/rtl.f,$(SLICE_SDC),$(@D))
+	@cat $(@D)/cells_by_unit.rpt
+
+$(BUILD)/vcu_top/synth/vcu_top.v: $(BUILD)/vcu_top/synth/inputs.sha $(BUILD)/vcu_top/rtl.f
+	$(call synthesize,vcu_top,$(BUILD)/vcu_top/rtl.f,$(TOP_SDC),$(@D))
+	@cat $(@D)/cells_by_unit.rpt
+
+# equivalence of the synthesized netlists with the rtl
+eq: $(BUILD)/vcu_slice/eq/pass $(BUILD)/vcu_top/eq/pass
+
+$(BUILD)/vcu_slice/eq/inputs.sha: $(BUILD)/vcu_slice/synth/vcu_slice.v FORCE
+	$(call content_stamp,$< $(SLICE_RTL) tools/eqcheck_job.py,$(EQUIV))
+
+$(BUILD)/vcu_top/eq/inputs.sha: $(BUILD)/vcu_top/synth/vcu_top.v FORCE
+	$(call content_stamp,$< $(TOP_RTL) tools/eqcheck_job.py,$(EQUIV))
+
+$(BUILD)/vcu_slice/eq/pass: $(BUILD)/vcu_slice/eq/inputs.sha
+	$(call prove_equal,vcu_slice,$(BUILD)/vcu_slice/rtl.f,$(BUILD)/vcu_slice/synth/vcu_slice.v,$(BUILD)/vcu_slice/synth/stages,$(@D),clk,)
+	@touch $@
+
+$(BUILD)/vcu_top/eq/pass: $(BUILD)/vcu_top/eq/inputs.sha
+	$(call prove_equal,vcu_top,$(BUILD)/vcu_top/rtl.f,$(BUILD)/vcu_top/synth/vcu_top.v,$(BUILD)/vcu_top/synth/stages,$(@D),clk apb_pclk jtag_tck,vcu_slice)
+	@touch $@
+
+# bench on the rtl, at both levels
+bench:
+	$(SIGNOFF) run signoff/vcu_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/vcu_top.toml --only lock,design,bench
+
+# constraints against the limits, on each level's synthesized netlist or a placed DEF
+SLICE_EARLY ?= $(BUILD)/vcu_slice/synth/vcu_slice.v
+TOP_EARLY   ?= $(BUILD)/vcu_top/synth/vcu_top.v
+early: $(SLICE_EARLY) $(TOP_EARLY)
+	$(SIGNOFF) run signoff/vcu_slice.toml --early $(SLICE_EARLY) --out $(BUILD)/vcu_slice/early
+	$(SIGNOFF) run signoff/vcu_top.toml --early $(TOP_EARLY) --out $(BUILD)/vcu_top/early
+
+clean-synth:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/eq)
+
+include flow/flow.mk
