@@ -2,14 +2,14 @@ module vcu_coef_lane (
   input  logic [31:0] coef,
   input  logic [13:0] product_re,
   input  logic [13:0] product_im,
-  input  logic [4:0]  shift,
+  input  logic [3:0]  shift,
   input  logic        replace,
   input  logic [31:0] value,
   output logic [31:0] coef_next
 );
 
   // c + floor((y + 2^(h-1)) / 2^h), saturated; product is y / 8 and shift is h - 4
-  function automatic logic [15:0] accumulate(logic [15:0] part, logic [13:0] product, logic [4:0] shift_by);
+  function automatic logic [15:0] accumulate(logic [15:0] part, logic [13:0] product, logic [3:0] shift_by);
     logic signed [13:0] scaled;
     logic signed [12:0] step;
     logic signed [16:0] total;

@@ -13,6 +13,7 @@ module vcu_coef_pipe #(
 
   input  logic [31:0]      cfg_p_init,
   input  logic [4:0]       cfg_p_shift,
+  input  logic [15:0]      cfg_p_fraction,
 
   input  logic             flush_read,
   input  logic [8:0]       flush_row,
@@ -23,13 +24,14 @@ module vcu_coef_pipe #(
   output logic [127:0]     row_half,
 
   output logic             step_load,
+  output logic             sum_load,
   output logic             step_sample,
   output logic             product_load,
   output logic [31:0]      power_select,
   input  logic [7:0][13:0] product_re,
   input  logic [7:0][13:0] product_im,
   input  logic [31:0]      energy_scaled,
-  input  logic [4:0]       shift,
+  input  logic [3:0]       shift,
 
   input  logic             bist_busy,
   input  logic             bist_read,
@@ -147,8 +149,9 @@ module vcu_coef_pipe #(
   end
 
   // step unit timing
-  assign step_load    = stage3;
-  assign step_sample  = op_a == OP_SAMPLE;
+  assign step_load    = op_valid;
+  assign sum_load     = stage3;
+  assign step_sample  = op == OP_SAMPLE;
   assign product_load = stage5;
 
   // sram access: reads at stage 3, writes at stage 8
@@ -364,16 +367,14 @@ module vcu_coef_pipe #(
   end
 
   // P of the selected row, averaged in one unit for the diagonal slot
-  logic [31:0] power;
-
-  always_ff @(posedge clk) begin
-    power <= power_select;
-  end
-
   vcu_power_unit u_power (
-    .power         (power),
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .load          (stage5),
+    .power_select  (power_select),
     .energy_scaled (energy_scaled),
     .shift         (cfg_p_shift),
+    .fraction      (cfg_p_fraction),
     .power_next    (power_next)
   );
 

@@ -57,6 +57,7 @@ module vcu_slice #(
   logic [7:0]  op_mu;
   logic [15:0] pilot;
   logic [4:0]  p_shift;
+  logic [15:0] p_fraction;
   logic [31:0] p_init;
   logic        flush_start;
   logic        flush_credit;
@@ -67,6 +68,7 @@ module vcu_slice #(
       op_valid     <= 1'b0;
       pilot        <= '0;
       p_shift      <= '0;
+      p_fraction   <= '0;
       p_init       <= '0;
       flush_start  <= 1'b0;
       flush_credit <= 1'b0;
@@ -75,6 +77,8 @@ module vcu_slice #(
       op_valid     <= smp_valid;
       pilot        <= cfg_pilot;
       p_shift      <= cfg_p_shift;
+      // 2^k - 1 from flops, so that no decoder sits in the update path of P
+      p_fraction   <= 16'((17'd1 << p_shift) - 17'd1);
       p_init       <= cfg_p_init;
       flush_start  <= fl_start;
       flush_credit <= fl_credit;
@@ -100,19 +104,21 @@ module vcu_slice #(
 
   // step unit
   logic             step_load;
+  logic             sum_load;
   logic             step_sample;
   logic             product_load;
   logic [31:0]      power_select;
   logic [7:0][13:0] product_re;
   logic [7:0][13:0] product_im;
   logic [31:0]      energy_scaled;
-  logic [4:0]       shift;
+  logic [3:0]       shift;
 
   vcu_step_unit u_step (
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
     .load_step     (step_load),
+    .load_sum      (sum_load),
     .sample        (step_sample),
     .error         (op_data[15:0]),
     .rule          (op_rule),
@@ -150,41 +156,43 @@ module vcu_slice #(
   vcu_coef_pipe #(
     .LANES (LANES)
   ) u_coef_pipe (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .scan_en       (scan_en),
-    .op_valid      (op_valid),
-    .op            (op),
-    .op_row        (op_row),
-    .op_slot       (op_slot),
-    .op_data       (op_data),
-    .cfg_p_init    (p_init),
-    .cfg_p_shift   (p_shift),
-    .flush_read    (flush_read),
-    .flush_row     (flush_row),
-    .busy          (pipe_busy),
-    .row_ready     (row_ready),
-    .row_ready_row (row_ready_row),
-    .half_select   (beat_last),
-    .row_half      (row_half),
-    .step_load     (step_load),
-    .step_sample   (step_sample),
-    .product_load  (product_load),
-    .power_select  (power_select),
-    .product_re    (product_re),
-    .product_im    (product_im),
-    .energy_scaled (energy_scaled),
-    .shift         (shift),
-    .bist_busy     (march_busy),
-    .bist_read     (march_read),
-    .read_row      (read_row),
-    .sram_men      (sram_men),
-    .sram_wen      (sram_wen),
-    .sram_ren      (sram_ren),
-    .sram_addr     (sram_addr),
-    .sram_din      (sram_din),
-    .sram_bm       (sram_bm),
-    .sram_dout     (sram_dout)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .op_valid       (op_valid),
+    .op             (op),
+    .op_row         (op_row),
+    .op_slot        (op_slot),
+    .op_data        (op_data),
+    .cfg_p_init     (p_init),
+    .cfg_p_shift    (p_shift),
+    .cfg_p_fraction (p_fraction),
+    .flush_read     (flush_read),
+    .flush_row      (flush_row),
+    .busy           (pipe_busy),
+    .row_ready      (row_ready),
+    .row_ready_row  (row_ready_row),
+    .half_select    (beat_last),
+    .row_half       (row_half),
+    .step_load      (step_load),
+    .sum_load       (sum_load),
+    .step_sample    (step_sample),
+    .product_load   (product_load),
+    .power_select   (power_select),
+    .product_re     (product_re),
+    .product_im     (product_im),
+    .energy_scaled  (energy_scaled),
+    .shift          (shift),
+    .bist_busy      (march_busy),
+    .bist_read      (march_read),
+    .read_row       (read_row),
+    .sram_men       (sram_men),
+    .sram_wen       (sram_wen),
+    .sram_ren       (sram_ren),
+    .sram_addr      (sram_addr),
+    .sram_din       (sram_din),
+    .sram_bm        (sram_bm),
+    .sram_dout      (sram_dout)
   );
 
   // flush

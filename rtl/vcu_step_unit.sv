@@ -4,6 +4,7 @@ module vcu_step_unit (
   input  logic             scan_en,
 
   input  logic             load_step,
+  input  logic             load_sum,
   input  logic             sample,
   input  logic [15:0]      error,
   input  logic             rule,
@@ -18,29 +19,24 @@ module vcu_step_unit (
   output logic [7:0][13:0] product_re,
   output logic [7:0][13:0] product_im,
   output logic [31:0]      energy_scaled,
-  output logic [4:0]       shift
+  output logic [3:0]       shift
 );
 
-  logic signed [7:0]  error_re;
-  logic signed [7:0]  error_im;
-  logic signed [15:0] scaled_re;
-  logic signed [15:0] scaled_im;
-  logic signed [15:0] square_re;
-  logic signed [15:0] square_im;
-  logic signed [15:0] step_re_next;
-  logic signed [15:0] step_im_next;
-  logic [15:0]        energy_next;
-
-  logic               step_clk;
-  logic signed [15:0] step_re;
-  logic signed [15:0] step_im;
-  logic [15:0]        energy;
-  logic               normalized;
+  logic signed [7:0] error_re;
+  logic signed [7:0] error_im;
 
   assign error_re = error[7:0];
   assign error_im = error[15:8];
 
-  // mu * e, or mu * csgn(e)
+  // unscaled step x: mu * e, or mu * csgn(e), or zero for other operations
+  logic               step_clk;
+  logic signed [15:0] scaled_re;
+  logic signed [15:0] scaled_im;
+  logic signed [15:0] step_re_next;
+  logic signed [15:0] step_im_next;
+  logic signed [15:0] step_re;
+  logic signed [15:0] step_im;
+
   assign scaled_re = $signed({1'b0, mu}) * error_re;
   assign scaled_im = $signed({1'b0, mu}) * error_im;
 
@@ -64,11 +60,6 @@ module vcu_step_unit (
     end
   end
 
-  // |e|^2, at most 2^15
-  assign square_re   = error_re * error_re;
-  assign square_im   = error_im * error_im;
-  assign energy_next = square_re + square_im;
-
   vcu_clock_gate u_step_gate (
     .clk     (clk),
     .enable  (load_step),
@@ -79,28 +70,54 @@ module vcu_step_unit (
   always_ff @(posedge step_clk) begin
     step_re <= step_re_next;
     step_im <= step_im_next;
-    energy  <= energy_next;
+  end
+
+  // x_r + x_i and x_r - x_i, of which every pilot product is made, and |e|^2 (at most 2^15)
+  logic               sum_clk;
+  logic signed [16:0] sum_next;
+  logic signed [16:0] difference_next;
+  logic signed [15:0] square_re;
+  logic signed [15:0] square_im;
+  logic [15:0]        energy_next;
+  logic signed [16:0] sum;
+  logic signed [16:0] difference;
+  logic [15:0]        energy;
+  logic               normalized;
+
+  assign sum_next        = step_re + step_im;
+  assign difference_next = step_re - step_im;
+  assign square_re       = error_re * error_re;
+  assign square_im       = error_im * error_im;
+  assign energy_next     = square_re + square_im;
+
+  vcu_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (load_sum),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum        <= sum_next;
+    difference <= difference_next;
+    energy     <= energy_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       normalized <= 1'b0;
-    end else if (load_step) begin
+    end else if (load_sum) begin
       normalized <= sample && rule;
     end
   end
 
-  // products with the conjugate pilots
-  logic signed [16:0] sum;
-  logic signed [16:0] difference;
-  logic [13:0]        sum_negated;
-  logic [13:0]        difference_negated;
-  logic [7:0][13:0]   product_re_next;
-  logic [7:0][13:0]   product_im_next;
+  // products with the conjugate pilots: -x / 8 rounded down, since the three low bits
+  // never reach a rounded step (h is at least 4)
+  logic [13:0]      sum_negated;
+  logic [13:0]      difference_negated;
+  logic [7:0][13:0] product_re_next;
+  logic [7:0][13:0] product_im_next;
 
-  assign sum                = step_re + step_im;
-  assign difference         = step_re - step_im;
-  // -x / 8 rounded down; the three low bits never reach a rounded step, since h is at least 4
   assign sum_negated        = ~sum[16:3] + 14'(sum[2:0] == 3'd0);
   assign difference_negated = ~difference[16:3] + 14'(difference[2:0] == 3'd0);
 
@@ -127,15 +144,16 @@ module vcu_step_unit (
     end
   end
 
-  // normalization shift from the leading one of P
-  logic [4:0] leading_one;
-  logic [4:0] normal_shift;
+  // normalization shift from the leading one of P; a shift past 13 leaves only the sign
+  // of a 14-bit product, so the shift of 16 for P = 0 is sent as 15
+  logic [3:0] leading_one;
+  logic [3:0] normal_shift;
 
   always_comb begin
     leading_one = '0;
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       if (power[16 + bit_index]) begin
-        leading_one = 5'(bit_index);
+        leading_one = 4'(bit_index);
       end
     end
   end
@@ -144,9 +162,9 @@ module vcu_step_unit (
     if (power[31:16] != '0) begin
       normal_shift = leading_one;
     end else if (power[15:0] != '0) begin
-      normal_shift = 5'd0;
+      normal_shift = 4'd0;
     end else begin
-      normal_shift = 5'd16;
+      normal_shift = 4'd15;
     end
   end
 
@@ -174,7 +192,7 @@ module vcu_step_unit (
     if (!rst_n) begin
       shift <= '0;
     end else if (load_product) begin
-      shift <= normalized ? normal_shift : 5'd0;
+      shift <= normalized ? normal_shift : 4'd0;
     end
   end
 
