@@ -40,6 +40,7 @@ module vcu_input_stage #(
 );
 
   logic        ready_q;
+  logic        ready_pin_q;
   logic        pin_full_q;
   logic [31:0] pin_q;
   logic        done_q;
@@ -78,15 +79,18 @@ module vcu_input_stage #(
   // ready for the next cycle: never right after a word, and a held word must leave at the end of that cycle
   assign ready_next = !accept && !hold_next && !done_next && (!pin_full_next || (!issue_cycle && !keeps_last));
 
+  // err_ready has only 2.9 ns of the cycle, so the pin gets a copy of ready_q that drives nothing else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_q    <= 1'b0;
-      pin_full_q <= 1'b0;
-      done_q     <= 1'b0;
+      ready_q     <= 1'b0;
+      ready_pin_q <= 1'b0;
+      pin_full_q  <= 1'b0;
+      done_q      <= 1'b0;
     end else begin
-      ready_q    <= ready_next;
-      pin_full_q <= pin_full_next;
-      done_q     <= done_next;
+      ready_q     <= ready_next;
+      ready_pin_q <= ready_next;
+      pin_full_q  <= pin_full_next;
+      done_q      <= done_next;
     end
   end
 
@@ -145,7 +149,7 @@ module vcu_input_stage #(
     end
   end
 
-  assign err_ready = ready_q;
+  assign err_ready = ready_pin_q;
   assign accepted  = accept;
   assign done      = done_q;
   assign dropped   = leave && misroute;

@@ -20,7 +20,7 @@ module vcu_quiesce (
   input  logic        engines_done,
 
   output logic        issue_cycle,
-  output logic        drained,
+  output logic        written,
 
   output logic        busy,
   output logic        busy_next,
@@ -41,6 +41,9 @@ module vcu_quiesce (
 );
 
   localparam int DRAIN_CYCLES = 12;
+
+  // a slice writes an operation's row 8 cycles after the operation leaves the transport register
+  localparam int WRITE_CYCLES = 8;
 
   localparam logic [1:0] OP_SLOT_WRITE = 2'd1;
   localparam logic [1:0] OP_ROW_READ   = 2'd2;
@@ -71,6 +74,7 @@ module vcu_quiesce (
   logic [8:0]  row_q;
   logic        phase_q;
   logic [3:0]  drain_q;
+  logic        drained;
   logic        rows_valid_q;
   logic        issue_now;
 
@@ -96,6 +100,7 @@ module vcu_quiesce (
     end
   end
 
+  assign written = drain_q >= 4'(WRITE_CYCLES);
   assign drained = drain_q == 4'(DRAIN_CYCLES);
 
   // sequence

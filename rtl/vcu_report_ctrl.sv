@@ -4,7 +4,7 @@ module vcu_report_ctrl (
 
   input  logic [3:0] accepted,
   input  logic [3:0] done,
-  input  logic       drained,
+  input  logic       written,
   input  logic       quiesce_busy,
 
   input  logic       cmd_abort,
@@ -24,7 +24,7 @@ module vcu_report_ctrl (
   logic report_end;
 
   // a report ends once every stream has delivered its last word and the last sample is written
-  assign report_end = active_q && (&done) && drained && !quiesce_busy;
+  assign report_end = active_q && (&done) && written && !quiesce_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -72,7 +72,7 @@ module vcu_top #(
   logic [31:0]         row_wdata;
 
   logic                issue_cycle;
-  logic                drained;
+  logic                written;
   logic                stream_hold;
   logic                stream_hold_next;
   logic [3:0]          accepted;
@@ -238,7 +238,7 @@ module vcu_top #(
     .row_beat_data         (row_beat_data),
     .bist_fail             (bist_result_fail),
     .bist_done             (bist_result_done),
-    .cfg_load              (drained),
+    .cfg_load              (written),
     .pilot_bits            (pilot_bits),
     .cfg_pilot             (cfg_pilot),
     .cfg_p_shift           (cfg_p_shift),
@@ -302,7 +302,7 @@ module vcu_top #(
     .rst_n            (core_rst_n),
     .accepted         (accepted),
     .done             (done),
-    .drained          (drained),
+    .written          (written),
     .quiesce_busy     (quiesce_busy),
     .cmd_abort        (cmd_abort),
     .bist_request     (bist_request),
@@ -333,7 +333,7 @@ module vcu_top #(
     .row_beat_last   (row_beat_last),
     .engines_done    (engines_done),
     .issue_cycle     (issue_cycle),
-    .drained         (drained),
+    .written         (written),
     .busy            (quiesce_busy),
     .busy_next       (quiesce_busy_next),
     .clear_busy      (clear_busy),
