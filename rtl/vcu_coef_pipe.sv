@@ -80,72 +80,72 @@ module vcu_coef_pipe #(
   assign busy = op_valid || stage3 || stage4 || stage5 || stage6 || stage7;
 
   // operation of stages 3-4, 5-6 and 7-8
-  logic [1:0] op_a;
-  logic [8:0] row_a;
-  logic [2:0] slot_a;
-  logic [1:0] op_b;
-  logic [8:0] row_b;
-  logic [2:0] slot_b;
-  logic [1:0] op_c;
-  logic [8:0] row_c;
-  logic [2:0] slot_c;
+  logic [1:0] fetch_op;
+  logic [8:0] fetch_row;
+  logic [2:0] fetch_slot;
+  logic [1:0] update_op;
+  logic [8:0] update_row;
+  logic [2:0] update_slot;
+  logic [1:0] write_op;
+  logic [8:0] write_row;
+  logic [2:0] write_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_a   <= OP_SAMPLE;
-      row_a  <= '0;
-      slot_a <= '0;
-      op_b   <= OP_SAMPLE;
-      row_b  <= '0;
-      slot_b <= '0;
-      op_c   <= OP_SAMPLE;
-      row_c  <= '0;
-      slot_c <= '0;
+      fetch_op    <= OP_SAMPLE;
+      fetch_row   <= '0;
+      fetch_slot  <= '0;
+      update_op   <= OP_SAMPLE;
+      update_row  <= '0;
+      update_slot <= '0;
+      write_op    <= OP_SAMPLE;
+      write_row   <= '0;
+      write_slot  <= '0;
     end else begin
       if (op_valid) begin
-        op_a   <= op;
-        row_a  <= op_row;
-        slot_a <= op_slot;
+        fetch_op   <= op;
+        fetch_row  <= op_row;
+        fetch_slot <= op_slot;
       end
       if (stage4) begin
-        op_b   <= op_a;
-        row_b  <= row_a;
-        slot_b <= slot_a;
+        update_op   <= fetch_op;
+        update_row  <= fetch_row;
+        update_slot <= fetch_slot;
       end
       if (stage6) begin
-        op_c   <= op_b;
-        row_c  <= row_b;
-        slot_c <= slot_b;
+        write_op   <= update_op;
+        write_row  <= update_row;
+        write_slot <= update_slot;
       end
     end
   end
 
   // slot write data, stages 4-5 and 6-7
-  logic        data_a_clk;
-  logic        data_b_clk;
-  logic [31:0] data_a;
-  logic [31:0] data_b;
+  logic        slot_value_early_clk;
+  logic        slot_value_clk;
+  logic [31:0] slot_value_early;
+  logic [31:0] slot_value;
 
-  vcu_clock_gate u_data_a_gate (
+  vcu_clock_gate u_slot_value_early_gate (
     .clk     (clk),
-    .enable  (stage3 && op_a == OP_SLOT),
+    .enable  (stage3 && fetch_op == OP_SLOT),
     .scan_en (scan_en),
-    .gclk    (data_a_clk)
+    .gclk    (slot_value_early_clk)
   );
 
-  vcu_clock_gate u_data_b_gate (
+  vcu_clock_gate u_slot_value_gate (
     .clk     (clk),
-    .enable  (stage5 && op_b == OP_SLOT),
+    .enable  (stage5 && update_op == OP_SLOT),
     .scan_en (scan_en),
-    .gclk    (data_b_clk)
+    .gclk    (slot_value_clk)
   );
 
-  always_ff @(posedge data_a_clk) begin
-    data_a <= op_data;
+  always_ff @(posedge slot_value_early_clk) begin
+    slot_value_early <= op_data;
   end
 
-  always_ff @(posedge data_b_clk) begin
-    data_b <= data_a;
+  always_ff @(posedge slot_value_clk) begin
+    slot_value <= slot_value_early;
   end
 
   // step unit timing
@@ -160,15 +160,15 @@ module vcu_coef_pipe #(
   logic [8:0] address_next;
 
   assign read_request  = (op_valid && op != OP_CLEAR) || flush_read;
-  assign write_request = stage7 && op_c != OP_READ;
-  assign address_next  = write_request ? row_c : (op_valid ? op_row : flush_row);
+  assign write_request = stage7 && write_op != OP_READ;
+  assign address_next  = write_request ? write_row : (op_valid ? op_row : flush_row);
 
   logic [7:0][31:0] read_slots;
   logic [7:0][31:0] pending;
   logic             pending_load;
   logic [7:0][31:0] pending_next;
 
-  assign pending_load = stage7 && op_c != OP_READ;
+  assign pending_load = stage7 && write_op != OP_READ;
 
   for (genvar q = 0; q < 4; q++) begin : g_sram
     logic        selected;
@@ -184,7 +184,7 @@ module vcu_coef_pipe #(
     logic [63:0] read_data;
     logic [63:0] write_data;
 
-    assign selected = op_c != OP_SLOT || slot_c[2:1] == 2'(q);
+    assign selected = write_op != OP_SLOT || write_slot[2:1] == 2'(q);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -200,8 +200,8 @@ module vcu_coef_pipe #(
         wen       <= !bist_busy && write_request && selected;
         ren       <= !bist_busy && read_request;
         address   <= address_next;
-        mask_low  <= !(op_c == OP_SLOT && slot_c[0]);
-        mask_high <= !(op_c == OP_SLOT && !slot_c[0]);
+        mask_low  <= !(write_op == OP_SLOT && write_slot[0]);
+        mask_high <= !(write_op == OP_SLOT && !write_slot[0]);
         capture   <= (men && ren) || bist_read;
       end
     end
@@ -259,9 +259,9 @@ module vcu_coef_pipe #(
       row_ready  <= 1'b0;
       return_row <= '0;
     end else begin
-      return3    <= row_read_request;
-      return4    <= return3;
-      row_ready  <= return4;
+      return3   <= row_read_request;
+      return4   <= return3;
+      row_ready <= return4;
       if (return3) begin
         return_row <= sram_addr[0];
       end
@@ -282,16 +282,16 @@ module vcu_coef_pipe #(
       take_result  <= 1'b0;
       take_pending <= 1'b0;
     end else if (stage4) begin
-      take_result  <= stage6 && op_b != OP_READ && row_b == row_a;
-      take_pending <= stage8 && op_c != OP_READ && row_c == row_a;
+      take_result  <= stage6 && update_op != OP_READ && update_row == fetch_row;
+      take_pending <= stage8 && write_op != OP_READ && write_row == fetch_row;
     end
   end
 
   // update stage: stage 6, and stage 7 for the second half with four lanes
   logic                   second;
-  logic [1:0]             update_op;
-  logic [2:0]             update_victim;
-  logic [2:0]             update_slot;
+  logic [1:0]             lane_op;
+  logic [2:0]             lane_victim;
+  logic [2:0]             lane_slot;
   logic [31:0]            power_next;
   logic                   select_load;
   logic                   result_load;
@@ -300,19 +300,19 @@ module vcu_coef_pipe #(
   logic [LANES-1:0][31:0] lane_next;
   logic [LANES-1:0][31:0] result;
 
-  assign second        = LANES == 4 && stage7;
-  assign update_op     = second ? op_c : op_b;
-  assign update_victim = second ? row_c[2:0] : row_b[2:0];
-  assign update_slot   = second ? slot_c : slot_b;
-  assign result_load   = stage6 && op_b != OP_READ;
+  assign second      = LANES == 4 && stage7;
+  assign lane_op     = second ? write_op : update_op;
+  assign lane_victim = second ? write_row[2:0] : update_row[2:0];
+  assign lane_slot   = second ? write_slot : update_slot;
+  assign result_load = stage6 && update_op != OP_READ;
 
   if (LANES == 8) begin : g_full
     for (genvar k = 0; k < 8; k++) begin : g_slot
       assign select_next[k] = take_result ? result[k] : (take_pending ? pending[k] : read_slots[k]);
     end
 
-    assign power_select = select_next[row_b[2:0]];
-    assign select_load  = stage5 && (op_b == OP_SAMPLE || op_b == OP_SLOT);
+    assign power_select = select_next[update_row[2:0]];
+    assign select_load  = stage5 && (update_op == OP_SAMPLE || update_op == OP_SLOT);
     assign pending_next = result;
   end else begin : g_half
     // the half holding the diagonal goes first, so the next sample finds its P updated
@@ -325,8 +325,8 @@ module vcu_coef_pipe #(
       logic [2:0] first_slot;
       logic [2:0] second_slot;
 
-      assign first_slot  = {2'(q), row_b[0]};
-      assign second_slot = {2'(q), !row_b[0]};
+      assign first_slot  = {2'(q), update_row[0]};
+      assign second_slot = {2'(q), !update_row[0]};
 
       assign first_next[q]  = take_result ? result[q] : (take_pending ? pending[first_slot] : read_slots[first_slot]);
       assign staged_next[q] = take_pending ? pending[second_slot] : read_slots[second_slot];
@@ -334,12 +334,12 @@ module vcu_coef_pipe #(
     end
 
     for (genvar k = 0; k < 8; k++) begin : g_slot
-      assign pending_next[k] = (k % 2 == int'(row_c[0])) ? result[k/2] : lane_next[k/2];
+      assign pending_next[k] = (write_row[0] == 1'(k % 2)) ? result[k / 2] : lane_next[k / 2];
     end
 
     vcu_clock_gate u_staged_gate (
       .clk     (clk),
-      .enable  (stage5 && (op_b == OP_SAMPLE || op_b == OP_SLOT)),
+      .enable  (stage5 && (update_op == OP_SAMPLE || update_op == OP_SLOT)),
       .scan_en (scan_en),
       .gclk    (staged_clk)
     );
@@ -348,8 +348,8 @@ module vcu_coef_pipe #(
       staged <= staged_next;
     end
 
-    assign power_select = first_next[row_b[2:1]];
-    assign select_load  = (stage5 || stage6) && (op_b == OP_SAMPLE || op_b == OP_SLOT);
+    assign power_select = first_next[update_row[2:1]];
+    assign select_load  = (stage5 || stage6) && (update_op == OP_SAMPLE || update_op == OP_SLOT);
   end
 
   logic select_clk;
@@ -384,18 +384,18 @@ module vcu_coef_pipe #(
     logic        replace;
     logic [31:0] value;
 
-    assign slot     = (LANES == 8) ? 3'(q) : {2'(q), update_victim[0] ^ second};
-    assign diagonal = slot == update_victim;
+    assign slot     = (LANES == 8) ? 3'(q) : {2'(q), lane_victim[0] ^ second};
+    assign diagonal = slot == lane_victim;
 
     always_comb begin
-      case (update_op)
+      case (lane_op)
         OP_SAMPLE: begin
           replace = diagonal;
           value   = power_next;
         end
         OP_SLOT: begin
-          replace = slot == update_slot;
-          value   = data_b;
+          replace = slot == lane_slot;
+          value   = slot_value;
         end
         default: begin
           replace = 1'b1;
