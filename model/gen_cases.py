@@ -36,6 +36,7 @@ FLAG_ANY_ERROR = 0x200
 FLAG_READ_IN_RESET = 0x100
 FLAG_READ_AFTER_RESET = 0x400
 FLAG_INTERRUPT_READ = 0x100
+FLAG_PAUSE = 0x100
 
 READY_BURSTS = 0x100
 
@@ -139,11 +140,11 @@ class Case:
     def flushes(self):
         self.op(OP_FLUSHES, len(self.model.flush_images))
 
-    def jir(self, code):
-        self.op(OP_JIR, code)
+    def jir(self, code, pause=False):
+        self.op(OP_JIR, code, flags=FLAG_PAUSE if pause else 0)
 
-    def jdr(self, length, data, expected):
-        self.op(OP_JDR, length, data, expected)
+    def jdr(self, length, data, expected, pause=False):
+        self.op(OP_JDR, length, data, expected, FLAG_PAUSE if pause else 0)
 
     # common setup
 
@@ -649,6 +650,12 @@ def case_jtag():
     case.op(OP_TRST_IDCODE, vm.IDCODE)
     case.jir(IR_IDCODE)
     case.jdr(32, 0xFFFFFFFF, vm.IDCODE)
+    case.jdr(32, 0, vm.IDCODE, pause=True)
+
+    # shifts split by Pause-IR and Pause-DR
+    case.jir(IR_BYPASS, pause=True)
+    case.jdr(12, 0xA5C, 0xA5C << 1 & 0xFFF, pause=True)
+    case.jir(IR_IDCODE, pause=True)
     case.jdr(32, 0, vm.IDCODE)
 
     # BYPASS for its own code and for every unused one

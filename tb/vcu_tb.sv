@@ -175,6 +175,7 @@ module vcu_tb;
   bit          stream_taken [4];
   longint      stream_last_cycle [4];
   bit          offer_in_reset;
+  longint      words_taken;
   int          gap_percent;
   int          ready_percent;
   bit          ready_bursts;
@@ -238,6 +239,7 @@ module vcu_tb;
         if (in_flush())
           fail($sformatf("stream %0d accepted a word during a flush (beat %0d)", stream, beat_index));
         stream_last_cycle[stream] = edge_cycle;
+        words_taken++;
         if (!segment_seen) begin
           segment_seen = 1'b1;
           segment_first_cycle = edge_cycle;
@@ -528,32 +530,38 @@ module vcu_tb;
     tck(tms, 1'b0, unused);
   endtask
 
-  task automatic jtag_shift(int length, logic [31:0] data, output logic [31:0] captured);
+  // a pause splits the shift at bit pause_at through Exit1, Pause and Exit2
+  task automatic jtag_shift(int length, logic [31:0] data, int pause_at, output logic [31:0] captured);
     logic bit_out;
     captured = '0;
     for (int index = 0; index < length; index++) begin
-      tck(index == length - 1, data[index], bit_out);
+      tck(index == length - 1 || index == pause_at - 1, data[index], bit_out);
       captured[index] = bit_out;
+      if (index == pause_at - 1 && index != length - 1) begin
+        repeat (3) tck_move(1'b0);
+        tck_move(1'b1);
+        tck_move(1'b0);
+      end
     end
   endtask
 
-  task automatic jtag_ir(logic [3:0] code);
+  task automatic jtag_ir(logic [3:0] code, bit pause);
     logic [31:0] captured;
     tck_move(1'b1);
     tck_move(1'b1);
     tck_move(1'b0);
     tck_move(1'b0);
-    jtag_shift(4, 32'(code), captured);
+    jtag_shift(4, 32'(code), pause ? 2 : 0, captured);
     tck_move(1'b1);
     tck_move(1'b0);
     if (captured[3:0] !== 4'b0101)
       fail($sformatf("Capture-IR gave %b, expected 0101", captured[3:0]));
   endtask
 
-  task automatic jtag_dr_shift(int length, logic [31:0] data, logic [31:0] expected);
+  task automatic jtag_dr_shift(int length, logic [31:0] data, logic [31:0] expected, bit pause);
     logic [31:0] captured;
     logic [31:0] mask;
-    jtag_shift(length, data, captured);
+    jtag_shift(length, data, pause ? length / 2 : 0, captured);
     tck_move(1'b1);
     tck_move(1'b0);
     mask = length >= 32 ? 32'hFFFF_FFFF : (32'h1 << length) - 1;
@@ -561,11 +569,11 @@ module vcu_tb;
       fail($sformatf("JTAG data register of %0d bits gave %h, expected %h", length, captured & mask, expected & mask));
   endtask
 
-  task automatic jtag_dr(int length, logic [31:0] data, logic [31:0] expected);
+  task automatic jtag_dr(int length, logic [31:0] data, logic [31:0] expected, bit pause);
     tck_move(1'b1);
     tck_move(1'b0);
     tck_move(1'b0);
-    jtag_dr_shift(length, data, expected);
+    jtag_dr_shift(length, data, expected, pause);
   endtask
 
   task automatic jtag_release();
@@ -671,7 +679,12 @@ module vcu_tb;
     jtag_align();
     #3.0;
     jtag_trst_n = 1'b0;
-    repeat (length) @(posedge jtag_tck);
+    repeat (length) begin
+      @(negedge jtag_tck);
+      #(TCK_PERIOD / 2.0 - 5.0);
+      if (jtag_tdo !== 1'b0)
+        fail("jtag_tdo set while jtag_trst_n is low");
+    end
     jtag_release();
     tck_move(1'b1);
     tck_move(1'b0);
@@ -691,7 +704,7 @@ module vcu_tb;
     jtag_point = $realtime;
     if (tap_state != TAP_IDLE)
       fail("bench TAP tracking lost after TRST");
-    jtag_dr(32, 32'h0, expected);
+    jtag_dr(32, 32'h0, expected, 1'b0);
   endtask
 
   // program
@@ -712,13 +725,28 @@ module vcu_tb;
       fail($sformatf("read of %h gave %h, expected %h (mask %h)", addr, data, expected, mask));
   endtask
 
+  // two status reads in a row that see a clear, BIST or row access bound a time with no word accepted
   task automatic register_poll(logic [11:0] addr, logic [31:0] value, logic [31:0] mask);
     logic [31:0] data;
     logic        error;
     int          tries;
+    bit          quiesced;
+    longint      taken;
+    longint      taken_before;
     tries = 0;
+    quiesced = 1'b0;
+    taken = 0;
     do begin
+      taken_before = words_taken;
       apb_read(addr, data, error);
+      if (addr == 12'h00C && error === 1'b0 && (data & 32'h1C) != 0) begin
+        if (quiesced && taken_before != taken)
+          fail($sformatf("a word was accepted while STATUS read %h", data));
+        quiesced = 1'b1;
+        taken = words_taken;
+      end else begin
+        quiesced = 1'b0;
+      end
       tries++;
       if (tries > 20000) begin
         fail($sformatf("register %h never reads %h under mask %h (last %h)", addr, value, mask, data));
@@ -786,8 +814,8 @@ module vcu_tb;
         end
         OP_FLUSHES:       wait_images(a);
         OP_CUT:           cut_flush();
-        OP_JIR:           jtag_ir(a[3:0]);
-        OP_JDR:           jtag_dr(a, b, c);
+        OP_JIR:           jtag_ir(a[3:0], flags[0]);
+        OP_JDR:           jtag_dr(a, b, c, flags[0]);
         OP_RESET:         reset_all();
         OP_FIGURES:       print_figures();
         OP_RST_CORE:      reset_core(a, flags, b[11:0], c);
@@ -860,6 +888,7 @@ module vcu_tb;
     apb_judge = 1'b0;
     jtag_judge = 1'b0;
     offer_in_reset = 1'b0;
+    words_taken = 0;
     gap_percent = 0;
     ready_percent = 100;
     ready_bursts = 1'b0;
