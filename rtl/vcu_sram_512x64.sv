@@ -44,10 +44,15 @@ module vcu_sram_512x64 (
   assign dout = test_mode ? 64'd0 : macro_dout;
 
   // macro datasheet: no access in the cycle before, at and after a change of bist_en
-  property quiet_around_bist_en;
-    @(posedge clk) $changed(bist_en) |-> (!$past(men) && !$past(bist_men) && !men && !bist_men) ##1 (!men && !bist_men);
+  property quiet_before_bist_en_change;
+    @(posedge clk) (!$isunknown($past(bist_en)) && $changed(bist_en)) |-> (!$past(men) && !$past(bist_men) && !men && !bist_men);
   endproperty
 
-  assert property (quiet_around_bist_en);
+  property quiet_after_bist_en_change;
+    @(posedge clk) (!$isunknown($past(bist_en)) && $changed(bist_en)) |=> (!men && !bist_men);
+  endproperty
+
+  assert property (quiet_before_bist_en_change);
+  assert property (quiet_after_bist_en_change);
 
 endmodule
