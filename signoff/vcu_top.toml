@@ -1,6 +1,9 @@
 include = "signoff/vcu_top.limits.toml"
 design = "designs/vcu_top.json"
 
+[vars]
+slice_views = "build/vcu_slice/abstract"
+
 [files]
 synth = "build/vcu_top/1_synth.v"
 def = "build/vcu_top/6_final.def"
@@ -23,15 +26,22 @@ sdc = ["constraints/vcu_top/capture.sdc"]
 name = "bist"
 sdc = ["constraints/vcu_top/bist.sdc"]
 
+# the apb half's branch behind its clock mux, a copy of apb_pclk outside scan
+[[timing.clock]]
+name = "apb_branch"
+modes = ["func", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.25]
+
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "vcu_slice"
-lef = "build/vcu_slice/abstract/vcu_slice.lef"
+lef = "$slice_views/vcu_slice.lef"
 gds = "build/vcu_slice/6_final.gds"
-lib = { slow = "build/vcu_slice/abstract/vcu_slice_slow.lib", typical = "build/vcu_slice/abstract/vcu_slice_typ.lib", fast = "build/vcu_slice/abstract/vcu_slice_fast.lib" }
+lib = { slow = "$slice_views/vcu_slice_slow.lib", typical = "$slice_views/vcu_slice_typ.lib", fast = "$slice_views/vcu_slice_fast.lib" }
 
 # scan
 [[inserted]]
