@@ -24,7 +24,9 @@ if {[info exists march_running]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # port budgets: every port but scan is registered on both sides of the boundary
