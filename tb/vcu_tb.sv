@@ -199,6 +199,7 @@ module vcu_tb;
   logic        axis_last_held;
   logic [10:0] axis_user_held;
   int          beat_mismatches;
+  int          ready_low_run;
 
   bit          core_judge;
   bit          apb_judge;
@@ -260,6 +261,9 @@ module vcu_tb;
         else if (m_axis_tdata !== axis_data_held || m_axis_tlast !== axis_last_held || m_axis_tuser !== axis_user_held)
           fail("m_axis payload changed while waiting for m_axis_tready");
       end
+      ready_low_run = m_axis_tready ? 0 : ready_low_run + 1;
+      if (ready_low_run >= 32 && beat_index > 0 && m_axis_tvalid !== 1'b1)
+        fail("m_axis_tvalid waits for m_axis_tready in the middle of a flush");
       if (m_axis_tvalid === 1'b1 && m_axis_tready)
         check_beat(edge_cycle);
       axis_hold = m_axis_tvalid === 1'b1 && !m_axis_tready;
@@ -907,6 +911,7 @@ module vcu_tb;
     image_end_cycle = 0;
     axis_hold = 1'b0;
     beat_mismatches = 0;
+    ready_low_run = 0;
     apb_point = -1.0;
     apb_slow = 0;
     jtag_point = -1.0;
