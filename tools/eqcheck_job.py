@@ -35,6 +35,24 @@ def strip_outputs(text, top, names):
     return text[:start.start()] + header + rest + text[end:]
 
 
+def tie_box_inputs(text, cell, pin, width):
+    # the layout rewires the boxes' scan inputs into the chains, which the rtl ties to 0
+    def tie(match):
+        return re.sub(r"\.%s\s*\((?:[^()]|\([^()]*\))*\)" % pin, ".%s(%d'b0)" % (pin, width), match.group(0))
+    return re.sub(r"^\s*%s\s+\S+\s*\(.*?\);" % cell, tie, text, flags=re.M | re.S)
+
+
+def layout_netlist(def_file, lefs, netlist):
+    script = netlist + ".tcl"
+    with open(script, "w") as handle:
+        for lef in lefs:
+            handle.write("read_lef %s\n" % lef)
+        handle.write("read_def %s\n" % def_file)
+        handle.write("write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} %s\n" % netlist)
+    subprocess.run(["openroad", "-exit", "-no_init", script], check=True,
+                   stdout=subprocess.DEVNULL)
+
+
 def yaml_list(items):
     return "[" + ", ".join("'%s'" % item for item in items) + "]"
 
@@ -43,7 +61,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--rtl", required=True, help="file list of the RTL, in order")
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", help="a gate netlist")
+    parser.add_argument("--def", dest="def_file", help="a layout, whose netlist is compared")
+    parser.add_argument("--lef", action="append", default=[], help="views that the layout needs")
+    parser.add_argument("--tie-box-input", action="append", default=[], metavar="CELL:PIN:WIDTH")
     parser.add_argument("--stages", help="the synthesis run's stages, as hints")
     parser.add_argument("--build", required=True, help="the level's build folder")
     parser.add_argument("--out", required=True, help="a folder below the build folder")
@@ -72,8 +93,15 @@ def main():
         command += ["--remove-port", port]
     subprocess.run(command + sources, check=True)
 
-    with open(args.netlist) as handle:
+    source = args.netlist
+    if args.def_file:
+        source = os.path.join(inputs, "layout.v")
+        layout_netlist(os.path.abspath(args.def_file), [os.path.abspath(lef) for lef in args.lef], source)
+    with open(source) as handle:
         netlist = strip_outputs(handle.read(), args.top, SCAN_OUTPUTS)
+    for box in args.tie_box_input:
+        cell, pin, width = box.split(":")
+        netlist = tie_box_inputs(netlist, cell, pin, int(width))
     candidate = os.path.join(inputs, "net.v")
     with open(candidate, "w") as handle:
         handle.write(netlist)
@@ -90,6 +118,7 @@ def main():
         "verilog_design2_top: '%s'" % args.top,
         "liberty_files: %s" % yaml_list(kit_libraries()),
         "mode: replace",
+        "ignored_cells: ['sg13g2_antennanp']",
         "golden_x: free",
         "coarse_cells: true",
         "clock: %s" % yaml_list(args.clock),
