@@ -7,7 +7,7 @@ include tools/tools.mk
 LEVELS := vcu_slice vcu_top
 BUILD  := build
 
-.PHONY: all rtl-lint synth eq bench early clean-synth FORCE
+.PHONY: all rtl-lint synth eq eq-layout bench early clean-synth FORCE
 all: synth eq
 
 # rtl of each level, in the order of its design file
@@ -71,6 +71,26 @@ $(BUILD)/vcu_top/eq/pass: $(BUILD)/vcu_top/eq/inputs.sha
 	$(call prove_equal,vcu_top,$(BUILD)/vcu_top/rtl.f,$(BUILD)/vcu_top/synth/vcu_top.v,$(BUILD)/vcu_top/synth/stages,$(@D),clk apb_pclk jtag_tck,vcu_slice)
 	@touch $@
 
+# equivalence of a layout stage with the rtl, scan held off and the slices' rewired scan inputs tied
+EQ_STAGE ?= 3_place
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT_REF)/sg13g2_sram/lef/$(KIT_SRAM).lef
+eq-layout: $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/pass $(BUILD)/vcu_top/eq_$(EQ_STAGE)/pass
+
+$(BUILD)/vcu_slice/eq_$(EQ_STAGE)/inputs.sha: $(BUILD)/vcu_slice/$(EQ_STAGE).def FORCE
+	$(call content_stamp,$< $(SLICE_RTL) tools/eqcheck_job.py,$(EQUIV))
+
+$(BUILD)/vcu_top/eq_$(EQ_STAGE)/inputs.sha: $(BUILD)/vcu_top/$(EQ_STAGE).def FORCE
+	$(call content_stamp,$< $(TOP_RTL) tools/eqcheck_job.py,$(EQUIV))
+
+$(BUILD)/vcu_slice/eq_$(EQ_STAGE)/pass: $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/inputs.sha $(BUILD)/vcu_slice/synth/vcu_slice.v
+	$(call prove_layout_equal,vcu_slice,$(BUILD)/vcu_slice/rtl.f,$(BUILD)/vcu_slice/$(EQ_STAGE).def,$(BUILD)/vcu_slice/synth/stages,$(@D),clk,,$(LAYOUT_LEFS),)
+	@touch $@
+
+$(BUILD)/vcu_top/eq_$(EQ_STAGE)/pass: $(BUILD)/vcu_top/eq_$(EQ_STAGE)/inputs.sha $(BUILD)/vcu_top/synth/vcu_top.v
+	$(call prove_layout_equal,vcu_top,$(BUILD)/vcu_top/rtl.f,$(BUILD)/vcu_top/$(EQ_STAGE).def,$(BUILD)/vcu_top/synth/stages,$(@D),clk apb_pclk jtag_tck,vcu_slice,$(LAYOUT_LEFS) $(BUILD)/vcu_slice/abstract/vcu_slice.lef,vcu_slice:scan_in:4)
+	@touch $@
+
 # bench on the rtl, at both levels
 bench:
 	$(SIGNOFF) run signoff/vcu_slice.toml --only lock,design,bench
@@ -84,6 +104,6 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 	$(SIGNOFF) run signoff/vcu_top.toml --early $(TOP_EARLY) --out $(BUILD)/vcu_top/early
 
 clean-synth:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/eq)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/eq*)
 
 include flow/flow.mk
