@@ -1,10 +1,13 @@
 include = "signoff/vcu_slice.limits.toml"
 design = "designs/vcu_slice.json"
 
+[vars]
+layout = "build/vcu_slice"
+
 [files]
-synth = "build/vcu_slice/1_synth.v"
-def = "build/vcu_slice/6_final.def"
-gds = "build/vcu_slice/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # modes, function first
 [[mode]]

@@ -2,12 +2,13 @@ include = "signoff/vcu_top.limits.toml"
 design = "designs/vcu_top.json"
 
 [vars]
+layout = "build/vcu_top"
 slice_views = "build/vcu_slice/abstract"
 
 [files]
-synth = "build/vcu_top/1_synth.v"
-def = "build/vcu_top/6_final.def"
-gds = "build/vcu_top/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # modes, function first
 [[mode]]
