@@ -56,7 +56,19 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch stands wherever a chain passes between the clk branch and the muxed apb branch"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are words, so the byte address bits 1:0 are ignored, as the interface manual states"
+
 # crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*"]
+modes = ["func", "bist"]
+reason = "each slice synchronizes the core reset itself, which the slice's own sign-off checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -76,8 +88,8 @@ reason = "the apb reset is asserted asynchronously and released through synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.req_q*", "u_apb_bridge.ack_q*", "u_tap.bist_toggle*", "u_bist_ctrl.result_done*", "bist_busy*"]
-reason = "bridge request and acknowledge, bist start toggle, bist done and busy"
+from = ["u_apb_bridge.req_q*", "u_apb_bridge.ack_q*", "u_tap.bist_toggle*", "u_bist_ctrl.result_done*"]
+reason = "bridge request and acknowledge, bist start toggle, bist done"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,6 +105,13 @@ reason = "held by the core half while the acknowledge is up, and seen at the apb
 scheme = "qualified"
 from = ["u_bist_ctrl.result_fail*"]
 reason = "static while bist done is 1, and captured by the tap only after done's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_slice*"]
+modes = ["func", "bist"]
+reason = "a lockup latch on the apb branch feeds only a slice's scan input, which scan_en deselects outside shift"
 
 [[crossing]]
 scheme = "static"
