@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="a layout, whose netlist is compared")
     parser.add_argument("--lef", action="append", default=[], help="views that the layout needs")
     parser.add_argument("--tie-box-input", action="append", default=[], metavar="CELL:PIN:WIDTH")
+    parser.add_argument("--golden-netlist", help="compare with this netlist, itself proved against the RTL")
     parser.add_argument("--stages", help="the synthesis run's stages, as hints")
     parser.add_argument("--build", required=True, help="the level's build folder")
     parser.add_argument("--out", required=True, help="a folder below the build folder")
@@ -106,13 +107,24 @@ def main():
     with open(candidate, "w") as handle:
         handle.write(netlist)
 
+    # A layout is proved against the netlist that it was built from, which is itself proved
+    # against the RTL: the checker pairs a layout's registers with the RTL's far more slowly,
+    # and has left such a proof open where the two steps each closed in a second.
+    golden = reference
+    if args.golden_netlist:
+        golden = os.path.join(inputs, "golden.v")
+        with open(args.golden_netlist) as handle:
+            text = strip_outputs(handle.read(), args.top, SCAN_OUTPUTS)
+        with open(golden, "w") as handle:
+            handle.write(text)
+
     def here(path):
         return os.path.relpath(path, build)
 
     boxes = here(reference + ".boxes")
     lines = [
         "input_paths:",
-        "  - ['%s', '%s']" % (here(reference), boxes),
+        "  - ['%s', '%s']" % (here(golden), boxes),
         "  - ['%s', '%s']" % (here(candidate), boxes),
         "verilog_design1_top: '%s'" % args.top,
         "verilog_design2_top: '%s'" % args.top,
@@ -120,7 +132,6 @@ def main():
         "mode: replace",
         "ignored_cells: ['sg13g2_antennanp']",
         "golden_x: free",
-        "coarse_cells: true",
         "clock: %s" % yaml_list(args.clock),
         # scan is compared in functional mode; shift is the scan simulation's
         "constants: {scan_en: 0}",
@@ -133,8 +144,10 @@ def main():
     # of sign-off, and the reset bypass of each synchronizer is built of gates
     # behind test_mode, which is static in every mode.
     lines.append("control_rule: off")
-    if args.stages:
-        lines.append("hints: ['%s']" % here(os.path.realpath(args.stages)))
+    if not args.golden_netlist:
+        lines.append("coarse_cells: true")
+        if args.stages:
+            lines.append("hints: ['%s']" % here(os.path.realpath(args.stages)))
     job = os.path.join(out, "job.yaml")
     with open(job, "w") as handle:
         handle.write("\n".join(lines) + "\n")

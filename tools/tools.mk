@@ -24,9 +24,9 @@ prove_equal = python3 tools/eqcheck_job.py --top $(1) --rtl $(2) --netlist $(3) 
 	$(foreach module,$(7),--blackbox $(module)) > $(5).log 2>&1 || \
 	{ tail -5 $(5).log; exit 1; }
 
-# equivalence of a layout with the rtl:
-# $(call prove_layout_equal,LEVEL,FILE_LIST,DEF,STAGES,OUT_DIR,CLOCKS,BLACKBOXES,LEFS,BOX_SCAN_INPUTS)
-prove_layout_equal = python3 tools/eqcheck_job.py --top $(1) --rtl $(2) --def $(3) --stages $(4) \
+# equivalence of a layout with the synthesized netlist that it was built from:
+# $(call prove_layout_equal,LEVEL,FILE_LIST,DEF,NETLIST,OUT_DIR,CLOCKS,BLACKBOXES,LEFS,BOX_SCAN_INPUTS)
+prove_layout_equal = python3 tools/eqcheck_job.py --top $(1) --rtl $(2) --def $(3) --golden-netlist $(4) \
 	--build build/$(1) --out $(5) $(foreach clock,$(6),--clock $(clock)) \
 	$(foreach module,$(7),--blackbox $(module)) $(foreach lef,$(8),--lef $(lef)) \
 	$(foreach box,$(9),--tie-box-input $(box)) > $(5).log 2>&1 || \
