@@ -71,24 +71,30 @@ $(BUILD)/vcu_top/eq/pass: $(BUILD)/vcu_top/eq/inputs.sha
 	$(call prove_equal,vcu_top,$(BUILD)/vcu_top/rtl.f,$(BUILD)/vcu_top/synth/vcu_top.v,$(BUILD)/vcu_top/synth/stages,$(@D),clk apb_pclk jtag_tck,vcu_slice)
 	@touch $@
 
-# equivalence of a layout stage with the rtl, scan held off and the slices' rewired scan inputs tied
+# Equivalence of a layout stage with the RTL, in two proofs: the layout against the netlist
+# that it was built from, which must be the synthesized netlist proved by eq. Scan is held
+# off, and the slices' scan inputs, which layout rewires, are tied as in the RTL.
 EQ_STAGE ?= 3_place
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT_REF)/sg13g2_sram/lef/$(KIT_SRAM).lef
 eq-layout: $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/pass $(BUILD)/vcu_top/eq_$(EQ_STAGE)/pass
 
 $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/inputs.sha: $(BUILD)/vcu_slice/$(EQ_STAGE).def FORCE
-	$(call content_stamp,$< $(SLICE_RTL) tools/eqcheck_job.py,$(EQUIV))
+	$(call content_stamp,$< $(BUILD)/vcu_slice/1_synth.v tools/eqcheck_job.py,$(EQUIV))
 
 $(BUILD)/vcu_top/eq_$(EQ_STAGE)/inputs.sha: $(BUILD)/vcu_top/$(EQ_STAGE).def FORCE
-	$(call content_stamp,$< $(TOP_RTL) tools/eqcheck_job.py,$(EQUIV))
+	$(call content_stamp,$< $(BUILD)/vcu_top/1_synth.v $(BUILD)/vcu_slice/abstract/vcu_slice.lef tools/eqcheck_job.py,$(EQUIV))
 
-$(BUILD)/vcu_slice/eq_$(EQ_STAGE)/pass: $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/inputs.sha $(BUILD)/vcu_slice/synth/vcu_slice.v
-	$(call prove_layout_equal,vcu_slice,$(BUILD)/vcu_slice/rtl.f,$(BUILD)/vcu_slice/$(EQ_STAGE).def,$(BUILD)/vcu_slice/synth/stages,$(@D),clk,,$(LAYOUT_LEFS),)
+$(BUILD)/vcu_slice/eq_$(EQ_STAGE)/pass: $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/inputs.sha $(BUILD)/vcu_slice/eq/pass
+	@cmp -s $(BUILD)/vcu_slice/1_synth.v $(BUILD)/vcu_slice/synth/vcu_slice.v || \
+	  { echo "the slice's layout was built from another netlist than the one proved"; exit 1; }
+	$(call prove_layout_equal,vcu_slice,$(BUILD)/vcu_slice/rtl.f,$(BUILD)/vcu_slice/$(EQ_STAGE).def,$(BUILD)/vcu_slice/1_synth.v,$(@D),clk,,$(LAYOUT_LEFS),)
 	@touch $@
 
-$(BUILD)/vcu_top/eq_$(EQ_STAGE)/pass: $(BUILD)/vcu_top/eq_$(EQ_STAGE)/inputs.sha $(BUILD)/vcu_top/synth/vcu_top.v
-	$(call prove_layout_equal,vcu_top,$(BUILD)/vcu_top/rtl.f,$(BUILD)/vcu_top/$(EQ_STAGE).def,$(BUILD)/vcu_top/synth/stages,$(@D),clk apb_pclk jtag_tck,vcu_slice,$(LAYOUT_LEFS) $(BUILD)/vcu_slice/abstract/vcu_slice.lef,vcu_slice:scan_in:4)
+$(BUILD)/vcu_top/eq_$(EQ_STAGE)/pass: $(BUILD)/vcu_top/eq_$(EQ_STAGE)/inputs.sha $(BUILD)/vcu_top/eq/pass
+	@cmp -s $(BUILD)/vcu_top/1_synth.v $(BUILD)/vcu_top/synth/vcu_top.v || \
+	  { echo "the top's layout was built from another netlist than the one proved"; exit 1; }
+	$(call prove_layout_equal,vcu_top,$(BUILD)/vcu_top/rtl.f,$(BUILD)/vcu_top/$(EQ_STAGE).def,$(BUILD)/vcu_top/1_synth.v,$(@D),clk apb_pclk jtag_tck,vcu_slice,$(LAYOUT_LEFS) $(BUILD)/vcu_slice/abstract/vcu_slice.lef,vcu_slice:scan_in:4)
 	@touch $@
 
 # bench on the rtl, at both levels
