@@ -57,6 +57,11 @@ output_ns = [0.0, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# power: the update pass of the top's workload, with the slice where it stands
+[power]
+from_ns = "update_start_ns"
+to_ns = "update_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
