@@ -62,8 +62,10 @@ Besides the checks that each program makes, these hold in every run:
 * ``err_ready`` and ``m_axis_tvalid`` are 0 while ``rst_n`` is low, and no word is accepted during the reset or in the 64 cycles after it, while the rows are invalid;
 * no word is accepted and ``err_ready`` is 0 while a flush is between its first beat and its last 40 beats;
 * every flush beat matches the expected row, half and ``m_axis_tuser``, ``m_axis_tlast`` marks beat 1, and ``m_axis_tvalid`` and the payload hold until ``m_axis_tready``;
+* in the middle of a flush, ``m_axis_tvalid`` is 1 after 32 cycles of ``m_axis_tready`` at 0, so it never waits for the precoder;
+* while a status poll reads a clear, BIST run or row access in progress twice in a row, no word is accepted between the two reads;
 * ``apb_pready`` is 0 while ``apb_presetn`` is low, and a transfer completes within six wait states while both resets are released;
-* ``jtag_tdo`` changes only on a falling edge of ``jtag_tck`` (or at a TAP reset), and is 0 outside Shift-IR and Shift-DR;
+* ``jtag_tdo`` changes only on a falling edge of ``jtag_tck`` (or at a TAP reset), is 0 outside Shift-IR and Shift-DR, and is 0 while ``jtag_trst_n`` is low;
 * Capture-IR loads 0101 on every instruction shift;
 * the handshake outputs are never unknown after reset.
 
@@ -93,16 +95,16 @@ The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazar
      - A clear with ``P_INIT`` = 0 followed by normalized samples, averaging shifts 0 and 16 (and a write of 31, which stores 16), tones in no band, disabled bands, bands whose starts are out of order, and 26 reports of a steady 10 + 10j error under normalized LMS from P = 0 that move every coefficient of the row. Rows are read back through the indirect access and flushed.
      - R11, C1
    * - resets
-     - ``rst_n`` in mid-traffic with an APB read waiting through it, and again with a read in the first cycle after it; the ports refuse words during and after it until a clear. ``apb_presetn`` during a write in mid-traffic and during a read while a row read waits for a flush, each followed by an access in the first cycle after release. ``jtag_trst_n`` in mid-traffic, and while ``test_mode`` is set, where it clears ``test_mode`` and an ``rst_n`` pulse does not. Every report is flushed and checked.
+     - ``rst_n`` in mid-traffic with an APB read waiting through it, and again with a read in the first cycle after it; the ports refuse words during and after it until a clear, and the TAP keeps its instruction. ``apb_presetn`` during a write in mid-traffic and during a read while a row read waits for a flush, each followed by an access in the first cycle after release. ``jtag_trst_n`` in mid-traffic, and while ``test_mode`` is set, where it clears ``test_mode`` and an ``rst_n`` pulse does not. Every report is flushed and checked.
      - R4, R8, C4
    * - apb
      - The reset value of every register, a write and read back of every writable field, ignored address bits 1:0, unmapped addresses, writes to read-only registers, commands with no bit or two bits, commands refused before the rows are valid, during a clear, during a flush, during BIST and while a report is active, indirect row reads and writes on every slice, a report paused by row accesses, and the counters and status bits.
      -
    * - jtag
-     - IDCODE after reset, IDCODE after ``jtag_trst_n`` released with TMS high and followed at once by TMS = 0, 1, 0, 0, BYPASS for its code and six unused codes, SCAN setting and clearing ``test_mode`` and Test-Logic-Reset clearing it, MBIST idle, started by bit 0, busy and done, and ``jtag_trst_n`` while the results stand.
+     - IDCODE after reset, IDCODE after ``jtag_trst_n`` released with TMS high and followed at once by TMS = 0, 1, 0, 0, shifts through Pause-IR and Pause-DR, BYPASS for its code and six unused codes, SCAN setting and clearing ``test_mode`` and Test-Logic-Reset clearing it, MBIST idle, started by bit 0, busy and done, and ``jtag_trst_n`` while the results stand.
      - C5
    * - mbist
-     - BIST from the register file and from the TAP, each started in mid-traffic, both passing on all 16 SRAMs, leaving every row zero and abandoning the report. BIST during a flush, which ends after whole rows and sets ``flush_abandoned``. A clear during a flush, which waits for the flush's last row. A clear in mid-traffic.
+     - BIST from the register file and from the TAP, each started in mid-traffic, both passing on all 16 SRAMs, leaving every row zero and abandoning the report. A second start from the TAP during the run is ignored, and a ``jtag_trst_n`` pulse during the run leaves it running. BIST during a flush, which ends after whole rows and sets ``flush_abandoned``. A clear during a flush, which waits for the flush's last row. A clear in mid-traffic.
      - R3, C6
    * - misroute
      - Misrouted words on every stream, counted in ``DROPPED``, with the last word of stream 2 misrouted. An abort with the four streams at different positions, including one that has delivered its last word and one that has sent nothing, then a clean report checked against the model. An abort with no report active, and a pilot reload between reports.
