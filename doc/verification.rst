@@ -86,7 +86,7 @@ The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazar
      - One full report of 32,768 samples at the full rate on all four streams, every row's 16 tones back to back, both rules in the band table, then the auto-flush with the precoder always ready. Every beat is checked, and the run prints ``report_cycles``, ``flush_cycles``, ``update_start_ns`` and ``update_end_ns``.
      -
    * - stalls
-     - Two reports with random gaps on the error streams, each flushed with random ``m_axis_tready``, once per cycle and once in runs of up to 40 cycles.
+     - Two reports with random gaps on the error streams, the first on four groups so that rows repeat at irregular distances, each flushed with random ``m_axis_tready``, once per cycle and once in runs of up to 40 cycles.
      - R2
    * - hazards
      - Four reports, each after a ``pilot_load`` that gives every disturber a different one of the four pilot phases. Each stream sends one row's 16 tones back to back, rows repeating at distances of 2, 3, 4 and 5 slots, random row orders, and a row whose tones fall in two bands of different rules. Coefficients written near both limits by row writes saturate.
@@ -95,7 +95,7 @@ The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazar
      - A clear with ``P_INIT`` = 0 followed by normalized samples, averaging shifts 0 and 16 (and a write of 31, which stores 16), tones in no band, disabled bands, bands whose starts are out of order, and 26 reports of a steady 10 + 10j error under normalized LMS from P = 0 that move every coefficient of the row. Rows are read back through the indirect access and flushed.
      - R11, C1
    * - resets
-     - ``rst_n`` in mid-traffic with an APB read waiting through it, and again with a read in the first cycle after it; the ports refuse words during and after it until a clear, and the TAP keeps its instruction. ``apb_presetn`` during a write in mid-traffic and during a read while a row read waits for a flush, each followed by an access in the first cycle after release. ``jtag_trst_n`` in mid-traffic, and while ``test_mode`` is set, where it clears ``test_mode`` and an ``rst_n`` pulse does not. Every report is flushed and checked.
+     - ``rst_n`` in mid-traffic with an APB read waiting through it, again with a read in the first cycle after it, and in the middle of a flush; the ports refuse words during and after it until a clear, and the TAP keeps its instruction. ``apb_presetn`` during a write in mid-traffic and during a read while a row read waits for a flush, each followed by an access in the first cycle after release. ``jtag_trst_n`` in mid-traffic, and while ``test_mode`` is set, where it clears ``test_mode`` and an ``rst_n`` pulse does not. Every report is flushed and checked.
      - R4, R8, C4
    * - apb
      - The reset value of every register, a write and read back of every writable field, ignored address bits 1:0, unmapped addresses, writes to read-only registers, commands with no bit or two bits, commands refused before the rows are valid, during a clear, during a flush, during BIST and while a report is active, indirect row reads and writes on every slice, a report paused by row accesses, and the counters and status bits.

@@ -288,7 +288,7 @@ def case_stalls():
     case = Case("stalls", 60000, 2)
     case.start(auto_flush=1)
     case.mode(gap=40, ready=45)
-    case.send(case.report(300))
+    case.send(case.report(300, groups=range(4)))
     case.flushes()
     case.mode(gap=75, ready=50, bursts=True)
     case.send(case.report(150))
@@ -486,6 +486,17 @@ def case_resets():
     case.wait_status(vm.ROW_BUSY | vm.FLUSH_BUSY)
     for slot in range(8):
         case.rd(vm.ROW_DATA + 4 * slot)
+
+    # rst_n in the middle of a flush
+    case.mode(ready=50)
+    case.command(vm.FLUSH)
+    case.idle(300)
+    model.reset_core()
+    case.op(OP_RST_CORE, 10)
+    case.mode()
+    case.rd(vm.STATUS)
+    case.program(auto_flush=1)
+    case.clear()
 
     # jtag_trst_n in mid-traffic
     case.send(case.report(400), background=True)

@@ -631,6 +631,7 @@ module vcu_tb;
     offer_in_reset = 1'b1;
     if (beat_index > 0) begin
       image_index++;
+      images_done++;
       beat_index = 0;
     end
     if (flags[0]) begin
