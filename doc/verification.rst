@@ -175,3 +175,54 @@ The testbench relies on none of the following, or expects the outcome given.
 * ``report_active`` is not judged while a report is being abandoned.
 * After a command, ``STATUS`` is judged only once a poll has seen the command finish, except for the busy bit that the interface manual promises right after the command's transfer.
 * A word may be accepted in either phase of the core clock; only the rate of one word every two cycles on a stream is checked.
+
+Results
+-------
+
+The runs below were made on the RTL as committed, in Verilator 5 with ``--binary --timing`` and ``+period_ns=8.333``, and repeated in the project's four-state simulator with the same outcome.
+Times are the simulation's own, without the build of about ten seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time (s)
+   * - workload
+     - pass
+     - 0.4
+   * - stalls
+     - pass
+     - 0.3
+   * - hazards
+     - pass
+     - 0.2
+   * - bands
+     - pass
+     - 0.3
+   * - resets
+     - pass
+     - 0.5
+   * - apb
+     - pass
+     - 0.2
+   * - jtag
+     - fail, listed in ``tb/pending``
+     - 0.2
+   * - mbist
+     - pass
+     - 1.1
+   * - misroute
+     - pass
+     - 0.3
+   * - skew
+     - pass
+     - 0.3
+
+The workload gives ``report_cycles`` 16,391 against the limit of 16,400 and ``flush_cycles`` 4,110 against 4,112, with the measured report from 10,736 ns to 147,263 ns.
+
+The jtag run fails because a ``jtag_trst_n`` pulse after a BIST run started from the TAP starts a second run, so the MBIST register captures busy where done is expected.
+The interface manual's section Resets allows ``jtag_trst_n`` to change nothing but the TAP, its registers and ``test_mode``.
+
+All runs also pass from random and all-ones start states of the RTL's registers, with the RTL's assertions off, since those assertions are not disabled before the first reset.
+Verilator's line coverage of the RTL over the ten runs is 98% (358 of 365 points); the lines not reached are a BIST fail flag, which a fault-free memory model never sets, and the default arms of the TAP and quiesce state machines.
