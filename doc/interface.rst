@@ -369,6 +369,8 @@ BIST
 
 BIST can be started by the ``bist`` command or through the TAP's MBIST register.
 A request that arrives while BIST runs is refused (APB) or ignored (JTAG); a request from each side in the same cycle starts one run.
+The TAP holds its start request until the core acknowledges it, a few ``jtag_tck`` cycles later, and an Update-DR in that time starts nothing more.
+A TAP request made while ``rst_n`` is low is served once ``rst_n`` has been released.
 BIST holds the streams off, waits for the pipelines to drain, stops a running flush after its current row (both beats of every row read so far are still sent) and sets ``flush_abandoned``, then runs March C- on every SRAM at once.
 An active report is abandoned.
 The run takes about 5,200 cycles.
@@ -450,7 +452,7 @@ Resets
      - a transfer in progress is abandoned; its write has taken effect if and only if the core had executed it, and either outcome is allowed; ``apb_pready`` stays 0 after the reset until the handshake reads idle; the registers and the traffic are unchanged
    * - ``jtag_trst_n``
      - the TAP, its registers and ``test_mode``
-     - a BIST run already started continues; nothing else changes
+     - a BIST run already started continues; a start request from the TAP that the core has not yet taken is either withdrawn or served, and either outcome is allowed; nothing else changes
 
 ``rst_n`` and ``jtag_trst_n`` are asserted asynchronously, and so is ``apb_presetn`` on the APB half, while the bridge's core half sees ``apb_presetn`` only through a two-flop synchronizer on both edges.
 ``rst_n`` and ``apb_presetn`` are released through two-flop synchronizers, so the first access after release can be made in the first cycle after the reset input rises and is answered once the synchronizers have released.

@@ -285,7 +285,11 @@ Every crossing uses a two-flop ``vcu_sync`` or a handshake qualified by one:
      - synchronizer; read data and error held while it is 1
    * - ``jtag_tck``
      - ``clk``
-     - BIST start toggle
+     - BIST start request, held until acknowledged
+     - synchronizer
+   * - ``clk``
+     - ``jtag_tck``
+     - BIST start acknowledge
      - synchronizer
    * - ``clk``
      - ``jtag_tck``

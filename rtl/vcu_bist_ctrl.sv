@@ -5,7 +5,8 @@ module vcu_bist_ctrl (
   input  logic           cmd_bist,
   input  logic           quiesce_command,
   input  logic           quiesce_busy,
-  input  logic           tap_toggle,
+  input  logic           tap_request,
+  output logic           tap_ack,
   output logic           bist_request,
 
   input  logic           bist_run,
@@ -20,39 +21,32 @@ module vcu_bist_ctrl (
   output logic           result_done
 );
 
-  logic       toggle_sync;
-  logic       toggle_q;
-  logic [1:0] settle_q;
-  logic       tap_request;
+  logic       request_sync;
+  logic       tap_start;
 
   logic [3:0]      busy_q;
   logic [3:0]      done_q;
   logic [3:0][3:0] fail_q;
 
-  // start toggle from the tap
-  vcu_sync u_toggle_sync (
+  // start request from the tap, acknowledged by following it
+  vcu_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (tap_toggle),
-    .q     (toggle_sync)
+    .d     (tap_request),
+    .q     (request_sync)
   );
 
-  // the toggle keeps its level through a core reset, so no edge is taken until the synchronizer has settled
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_q <= 1'b0;
-      settle_q <= '0;
+      tap_ack <= 1'b0;
     end else begin
-      toggle_q <= toggle_sync;
-      if (settle_q != 2'd3) begin
-        settle_q <= settle_q + 2'd1;
-      end
+      tap_ack <= request_sync;
     end
   end
 
   // the tap is ignored while a quiesce operation runs or is commanded over apb
-  assign tap_request  = settle_q == 2'd3 && toggle_sync != toggle_q && !quiesce_busy && !quiesce_command;
-  assign bist_request = cmd_bist || tap_request;
+  assign tap_start    = request_sync && !tap_ack && !quiesce_busy && !quiesce_command;
+  assign bist_request = cmd_bist || tap_start;
 
   // slice ports
   always_ff @(posedge clk or negedge rst_n) begin

@@ -12,7 +12,8 @@ module vcu_tap #(
   input  logic [15:0] bist_fail,
 
   output logic        test_mode,
-  output logic        bist_toggle
+  output logic        bist_request,
+  input  logic        bist_ack
 );
 
   localparam logic [31:0] IDCODE_VALUE = {4'h1, 16'h5643, MANUFACTURER_ID, 1'b1};
@@ -48,6 +49,7 @@ module vcu_tap #(
   logic [31:0] dr_shifted;
   logic        done_sync;
   logic        busy_sync;
+  logic        ack_sync;
   logic        tdo_next;
 
   // controller
@@ -98,14 +100,14 @@ module vcu_tap #(
     end
   end
 
-  // bist status from clk; the fail bits are static while done is 1
+  // bist status and start acknowledge from clk; the fail bits are static while done is 1
   vcu_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_bist_sync (
     .clk   (jtag_tck),
     .rst_n (jtag_trst_n),
-    .d     ({bist_busy, bist_done}),
-    .q     ({busy_sync, done_sync})
+    .d     ({bist_ack, bist_busy, bist_done}),
+    .q     ({ack_sync, busy_sync, done_sync})
   );
 
   // data registers share one shift register; tdi enters at the selected register's length
@@ -136,17 +138,22 @@ module vcu_tap #(
   // update
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
-      test_mode   <= 1'b0;
-      bist_toggle <= 1'b0;
+      test_mode <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
       test_mode <= 1'b0;
-    end else if (state_q == UPDATE_DR) begin
-      if (ir_q == IR_SCAN) begin
-        test_mode <= dr_q[0];
-      end
-      if (ir_q == IR_MBIST && dr_q[0]) begin
-        bist_toggle <= !bist_toggle;
-      end
+    end else if (state_q == UPDATE_DR && ir_q == IR_SCAN) begin
+      test_mode <= dr_q[0];
+    end
+  end
+
+  // bist start: a level held until clk acknowledges it, so a tap reset can only withdraw a request
+  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      bist_request <= 1'b0;
+    end else if (ack_sync) begin
+      bist_request <= 1'b0;
+    end else if (state_q == UPDATE_DR && ir_q == IR_MBIST && dr_q[0]) begin
+      bist_request <= 1'b1;
     end
   end
 

@@ -106,7 +106,8 @@ module vcu_top #(
   logic                engines_done;
   logic [15:0]         bist_result_fail;
   logic                bist_result_done;
-  logic                tap_toggle;
+  logic                tap_bist_request;
+  logic                tap_bist_ack;
 
   logic                flush_busy;
   logic                flush_busy_next;
@@ -403,7 +404,8 @@ module vcu_top #(
     .cmd_bist        (cmd_bist),
     .quiesce_command (cmd_clear || cmd_row_read || cmd_row_write),
     .quiesce_busy    (quiesce_busy),
-    .tap_toggle      (tap_toggle),
+    .tap_request     (tap_bist_request),
+    .tap_ack         (tap_bist_ack),
     .bist_request    (bist_request),
     .bist_run        (bist_run),
     .bist_finish     (bist_finish),
@@ -419,16 +421,17 @@ module vcu_top #(
   vcu_tap #(
     .MANUFACTURER_ID (MANUFACTURER_ID)
   ) u_tap (
-    .jtag_tck    (jtag_tck),
-    .jtag_trst_n (jtag_trst_n),
-    .jtag_tms    (jtag_tms),
-    .jtag_tdi    (jtag_tdi),
-    .jtag_tdo    (jtag_tdo),
-    .bist_done   (bist_result_done),
-    .bist_busy   (bist_busy),
-    .bist_fail   (bist_result_fail),
-    .test_mode   (test_mode),
-    .bist_toggle (tap_toggle)
+    .jtag_tck     (jtag_tck),
+    .jtag_trst_n  (jtag_trst_n),
+    .jtag_tms     (jtag_tms),
+    .jtag_tdi     (jtag_tdi),
+    .jtag_tdo     (jtag_tdo),
+    .bist_done    (bist_result_done),
+    .bist_busy    (bist_busy),
+    .bist_fail    (bist_result_fail),
+    .test_mode    (test_mode),
+    .bist_request (tap_bist_request),
+    .bist_ack     (tap_bist_ack)
   );
 
   // the chains are stitched in the layout flow
