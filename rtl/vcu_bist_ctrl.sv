@@ -7,6 +7,8 @@ module vcu_bist_ctrl (
   input  logic           quiesce_busy,
   input  logic           tap_request,
   output logic           tap_ack,
+  input  logic           run_busy,
+  output logic           tap_busy,
   output logic           bist_request,
 
   input  logic           bist_run,
@@ -36,11 +38,14 @@ module vcu_bist_ctrl (
     .q     (request_sync)
   );
 
+  // busy leaves the clock domain only from a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_ack <= 1'b0;
+      tap_ack  <= 1'b0;
+      tap_busy <= 1'b0;
     end else begin
-      tap_ack <= request_sync;
+      tap_ack  <= request_sync;
+      tap_busy <= run_busy;
     end
   end
 

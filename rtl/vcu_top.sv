@@ -108,6 +108,7 @@ module vcu_top #(
   logic                bist_result_done;
   logic                tap_bist_request;
   logic                tap_bist_ack;
+  logic                tap_bist_busy;
 
   logic                flush_busy;
   logic                flush_busy_next;
@@ -406,6 +407,8 @@ module vcu_top #(
     .quiesce_busy    (quiesce_busy),
     .tap_request     (tap_bist_request),
     .tap_ack         (tap_bist_ack),
+    .run_busy        (bist_busy),
+    .tap_busy        (tap_bist_busy),
     .bist_request    (bist_request),
     .bist_run        (bist_run),
     .bist_finish     (bist_finish),
@@ -427,7 +430,7 @@ module vcu_top #(
     .jtag_tdi     (jtag_tdi),
     .jtag_tdo     (jtag_tdo),
     .bist_done    (bist_result_done),
-    .bist_busy    (bist_busy),
+    .bist_busy    (tap_bist_busy),
     .bist_fail    (bist_result_fail),
     .test_mode    (test_mode),
     .bist_request (tap_bist_request),
