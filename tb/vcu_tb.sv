@@ -621,6 +621,31 @@ module vcu_tb;
     core_cycles(10);
   endtask
 
+  // apb read during a core reset, in a process of its own beside the reset task
+  logic [11:0] reset_read_addr;
+  logic [31:0] reset_read_expected;
+  logic [31:0] reset_read_data;
+  logic        reset_read_error;
+  logic        reset_read_go = 1'b0;
+  logic        reset_read_done = 1'b0;
+
+  task automatic reset_read_request(logic [11:0] addr, logic [31:0] expected);
+    reset_read_addr     = addr;
+    reset_read_expected = expected;
+    reset_read_done     = 1'b0;
+    reset_read_go       = 1'b1;
+  endtask
+
+  always begin
+    wait (reset_read_go);
+    reset_read_go = 1'b0;
+    core_cycles(3);
+    apb_read(reset_read_addr, reset_read_data, reset_read_error);
+    if (reset_read_error !== 1'b0 || reset_read_data !== reset_read_expected)
+      fail($sformatf("read of %h through rst_n gave %h (error %b), expected %h", reset_read_addr, reset_read_data, reset_read_error, reset_read_expected));
+    reset_read_done = 1'b1;
+  end
+
   task automatic reset_core(int length, logic [7:0] flags, logic [11:0] addr, logic [31:0] expected);
     logic [31:0] data;
     logic        error;
@@ -635,19 +660,11 @@ module vcu_tb;
       beat_index = 0;
     end
     if (flags[0]) begin
-      fork
-        begin
-          core_cycles(3);
-          apb_read(addr, data, error);
-          if (error !== 1'b0 || data !== expected)
-            fail($sformatf("read of %h through rst_n gave %h (error %b), expected %h", addr, data, error, expected));
-        end
-        begin
-          core_cycles(length);
-          @(negedge apb_pclk);
-          rst_n = 1'b1;
-        end
-      join
+      reset_read_request(addr, expected);
+      core_cycles(length);
+      @(negedge apb_pclk);
+      rst_n = 1'b1;
+      wait (reset_read_done);
     end else begin
       core_cycles(length);
       if (flags[2]) begin
@@ -871,6 +888,16 @@ module vcu_tb;
     $readmemh($sformatf("tests/cases/%s_rows.hex", test), rows);
   endtask
 
+  // watchdog, armed while the test program runs
+  logic program_running = 1'b0;
+
+  initial begin
+    wait (program_running);
+    #(real'(watchdog_cycles) * core_period);
+    if (program_running)
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+  end
+
   initial begin
     rst_n = 1'b1;
     apb_presetn = 1'b1;
@@ -936,14 +963,9 @@ module vcu_tb;
     verbose = $test$plusargs("verbose");
     load_case();
 
-    fork
-      run_program();
-      begin
-        #(real'(watchdog_cycles) * core_period);
-        fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
-      end
-    join_any
-    disable fork;
+    program_running = 1'b1;
+    run_program();
+    program_running = 1'b0;
 
     core_cycles(50);
     if (image_index != image_count)
