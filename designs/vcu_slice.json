@@ -45,11 +45,23 @@
       "tb/vcu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=stalls",
+      "+test=hazards",
+      "+test=bands",
+      "+test=resets",
+      "+test=apb",
+      "+test=jtag",
+      "+test=mbist",
+      "+test=misroute",
+      "+test=skew"
+    ],
+    "seconds": 10
   },
   "spec": "doc/specification.rst",
   "model": "model/vcu_model.py",

@@ -67,10 +67,22 @@
       "tb/vcu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=stalls",
+      "+test=hazards",
+      "+test=bands",
+      "+test=resets",
+      "+test=apb",
+      "+test=jtag",
+      "+test=mbist",
+      "+test=misroute",
+      "+test=skew"
+    ],
+    "seconds": 10
   },
   "spec": "doc/specification.rst",
   "model": "model/vcu_model.py",

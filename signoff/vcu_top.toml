@@ -99,8 +99,8 @@ reason = "the apb reset is asserted asynchronously and released through synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.req_q*", "u_apb_bridge.ack_q*", "u_tap.bist_request*", "u_bist_ctrl.tap_ack*", "u_bist_ctrl.result_done*"]
-reason = "request and acknowledge of the apb bridge and of the tap's bist start, and bist done"
+from = ["u_apb_bridge.req_q*", "u_apb_bridge.ack_q*", "u_tap.bist_request*", "u_bist_ctrl.tap_ack*", "u_bist_ctrl.tap_busy*", "u_bist_ctrl.result_done*"]
+reason = "request and acknowledge of the apb bridge and of the tap's bist start, bist busy and bist done"
 
 [[crossing]]
 scheme = "qualified"
