@@ -435,6 +435,51 @@ With ``test_mode`` at 1 the chip's test controller drives ``clk``, ``scan_en`` a
 The chains are described in *Hermitcrab-VCU scan and memory BIST*.
 In test mode the APB side of the bridge runs on ``clk``, ``rst_n`` resets every register but the TAP's directly, and every SRAM reads as zero.
 
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one row, register or unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - samples on one row in flight together
+     - each sample sees the row as every earlier accepted sample left it, as if they ran one at a time
+   * - ``row_read`` or ``row_write`` during a report
+     - the streams pause, the pipelines drain, the access sees or changes the row after every accepted sample, and the report continues
+   * - ``row_read``, ``row_write`` or ``clear`` during a flush
+     - waits until the flush has sent its last beat
+   * - ``clear`` during a report
+     - the streams pause, every row is cleared, and the report continues on the cleared rows
+   * - ``bist`` during a report
+     - the report is abandoned
+   * - ``bist`` during a flush
+     - no further row is granted, the rows already granted are sent whole, and ``flush_abandoned`` is set if rows remained; a flush that starts in the same cycle is abandoned at once
+   * - ``bist`` from APB and from the TAP in the same cycle
+     - one run
+   * - a TAP BIST request while a clear, BIST run or row access runs, or is commanded over APB in the same cycle
+     - ignored
+   * - a command while a clear, BIST run or row access runs
+     - refused with ``apb_pslverr``
+   * - ``abort`` in the cycle in which a report ends
+     - the report completes
+   * - ``abort`` with no report active
+     - nothing
+   * - ``pilot_load`` during a report
+     - refused with ``apb_pslverr``
+   * - a write to ``P_SHIFT``, ``P_INIT`` or a seed during traffic
+     - the new value reaches the slices once no operation is in flight, so no sample sees a mix of old and new settings
+   * - a write to ``BAND`` b during a report
+     - words accepted after the write's transfer has completed use the new entry, and words before it the old one; a word accepted during the transfer may use either
+   * - a misrouted word while a report is being abandoned
+     - counted in ``DROPPED`` like any other
+
+A row access uses ``ROW_ADDR`` and ``ROW_WDATA`` as they are when its operation is issued to the slice.
+``ROW_DATA`` takes the two half rows in consecutive cycles while ``row_busy`` is still 1.
+After ``rst_n`` every band has ``start`` 0 and is disabled, so band 7 covers every tone and no sample updates anything until the table is written.
+
 Resets
 ------
 

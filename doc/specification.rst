@@ -159,7 +159,7 @@ SRAM BIST ports are used only by BIST.
 Slice pipeline
 --------------
 
-A slice accepts one operation every two cycles, and the top issues them only in even cycles of its own phase counter.
+A slice accepts one operation every two cycles, and the top issues them only in even cycles of its own phase counter, the cycles at whose end its transport register loads.
 The slice keeps no phase of its own and times every access from the arriving ``smp_valid``, so a slice whose reset is released one cycle apart from the top's stays in step.
 Each SRAM access serves one operation: reads fall in odd cycles of the top's phase and writes in even ones.
 
@@ -215,6 +215,20 @@ At the select stage (cycle 5) the row is therefore taken from the newest of:
 Rows three or more slots ahead have been written before the read.
 The comparison uses the row address and the valid bit of each register, newest first, and the select signals are shared by all lanes, each lane taking only its own slot.
 Sixteen back-to-back samples on one row thus chain at the full rate with no stall.
+
+Other operations
+~~~~~~~~~~~~~~~~
+
+A slot write reads the row, replaces its slot and writes the row back, with the bit mask limiting the write to the slot's half of one SRAM.
+A sample right behind it on the same row therefore takes the new value by forwarding.
+A row read and a flush row are taken from the read registers, not from the forwarded copy, which is correct because they are issued only while no sample is in flight.
+A row clear writes zeros and ``P_INIT`` into the diagonal slot, without a read.
+If a slot write puts P above 2^31, the next update is computed modulo 2^32.
+
+The slice's flush unit counts rows from 0 and stops after row 511 until the next ``fl_start``.
+Credit that a slice holds when BIST starts is kept, because the top waits until every granted row has arrived before it starts the engines.
+
+The March C- engine compares each read with the expected word in the cycle after it is captured in the read registers, two cycles after the read, because the macro's clock-to-output leaves no time for a 64-bit comparator in the capture cycle.
 
 Lanes
 ~~~~~
