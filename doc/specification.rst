@@ -163,50 +163,55 @@ A slice accepts one operation every two cycles, and the top issues them only in 
 The slice keeps no phase of its own and times every access from the arriving ``smp_valid``, so a slice whose reset is released one cycle apart from the top's stays in step.
 Each SRAM access serves one operation: reads fall in odd cycles of the top's phase and writes in even ones.
 
-Counting from the handshake at the top's pins (cycle 0), each step below takes place during the cycle named:
+Counting from the handshake at the top's pins (cycle 0), each step below takes place during the cycle named.
+The slice numbers its own stages from its input register (stage 2), one less than the top's cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
-     - where
+     - slice stage
      - step
    * - 0
-     - top
-     - word accepted into the input register at the pins
+     -
+     - word on the pins, taken into the input register at the end of the cycle
    * - 1
-     - top
-     - band lookup, transport register to the slice
+     -
+     - band lookup into the transport register
    * - 2
-     - slice
-     - sample in the slice's input register; mu * e, the squared error and the pilot products start
+     -
+     - transport register drives the slice's ports
    * - 3
-     - slice
-     - read address at the SRAM pins; the SRAM reads at the end of the cycle
+     - 2
+     - operation in the slice's input register; mu * e, the squared error and the pilot products start
    * - 4
-     - slice
-     - row at the SRAM outputs, captured at the end of the cycle in the read registers beside them
+     - 3
+     - read address at the SRAM pins; the SRAM reads at the end of the cycle
    * - 5
-     - slice
-     - newest copy of the row selected; s found from its P
+     - 4
+     - row at the SRAM outputs, captured at the end of the cycle in the read registers beside them
    * - 6
-     - slice
-     - every slot updated into the result register
+     - 5
+     - newest copy of the row selected; s found from its P
    * - 7
-     - slice
-     - result held in the result register, where the next sample's select stage finds it
+     - 6
+     - every slot updated into the result register
    * - 8
-     - slice
+     - 7
+     - result held in the result register, where the next sample's select stage finds it
+   * - 9
+     - 8
      - write data and address at the SRAM pins; the SRAM writes at the end of the cycle
 
-The latency from handshake to write is 8 cycles against the limit of 10.
+The latency from handshake to row write is 9 cycles, or 10 for a word that arrives in the odd phase and waits one cycle in the input register, against the limit of 10.
+The top needs three registers ahead of the slice's input register: the pin register, because the error inputs arrive 5.4 ns into the period, the transport register, because every slice port is registered on both sides, and the band lookup between them.
 The SRAM's slow-corner clock-to-output of 6.4 ns leaves too little of the 8.33 ns period for logic, so the read registers sit at the SRAM pins and take the data alone.
 
 Forwarding
 ~~~~~~~~~~
 
 A sample reads its row two cycles after the previous sample and before that sample's write.
-At the select stage (cycle 5) the row is therefore taken from the newest of:
+At the select stage (slice stage 5) the row is therefore taken from the newest of:
 
 #. the result register, if it holds the same row (the sample one slot ahead);
 #. the write-pending register, if it holds the same row (two slots ahead);
@@ -234,7 +239,7 @@ Lanes
 ~~~~~
 
 The parameter ``LANES`` (4 or 8) sets the number of accumulate lanes in a slice.
-With eight lanes, lane k updates slot k in cycle 6.
+With eight lanes, lane k updates slot k in slice stage 6.
 With four lanes, lane q serves the two slots of SRAM q in alternate cycles, the diagonal slot first, and each half row is selected in the cycle before its own update.
 P is updated by one unit for both halves and written into the diagonal slot.
 
@@ -252,13 +257,13 @@ Let T0 and T1 be the cycles of the report's first and last accepted words and T2
      - definition
      - limit
    * - ``report_cycles``
-     - T1 - T0 + 1 + 8, the 8 being the latency from handshake to row write
+     - T1 - T0 + 1 + 9, the 9 being the latency from handshake to row write
      - 16,400
    * - ``flush_cycles``
-     - T2 - (T1 + 8)
+     - T2 - (T1 + 9)
      - 4,112
 
-The flush sends 4,096 beats, so ``flush_cycles`` leaves 16 cycles for the drain, the report end and the round trip to the first beat.
+The flush sends 4,096 beats, so ``flush_cycles`` leaves 16 cycles for the report end and the round trip to the first beat.
 
 Clocks
 ------
@@ -623,9 +628,9 @@ Sign-off's own utilization figure counts the macros as well, so the same slice r
 The band's height is what the 2:1 outline leaves above the slices.
 The top's cells fill about a third of it, which leaves room for the error streams' wires down to the slices and for the flush merge along it.
 
-The latency from the handshake at the top's pins to the row write is 8 cycles against the limit of 10 (Slice pipeline).
-The top takes cycles 0 and 1 (the input register at the pins, then the band lookup and transport register), and the slice takes cycles 2 to 8.
-The two spare cycles can take registers that timing may need later.
+The latency from the handshake at the top's pins to the row write is 9 cycles, or 10 when a word waits for the phase, against the limit of 10 (Slice pipeline).
+The top takes cycles 0 to 2 (the input register at the pins, the band lookup into the transport register, and the boundary), and the slice takes cycles 3 to 9.
+No spare cycle is left, so timing must be met without adding registers between the pins and the write.
 Every register added between the read and the write puts one more row in flight, which the forwarding must then cover.
 
 .. list-table:: Margins
@@ -635,7 +640,7 @@ Every register added between the read and the write puts one more row in flight,
      - figure
      - against
    * - latency, handshake to row write
-     - 8 cycles
+     - 9 cycles, 10 after a phase wait
      - 10 cycles
    * - side channel beside SRAM0
      - 62% of tracks, estimate

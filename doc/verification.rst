@@ -219,7 +219,7 @@ Times are the simulation's own, without the build of about ten seconds.
      - pass
      - 0.3
 
-The workload gives ``report_cycles`` 16,391 against the limit of 16,400 and ``flush_cycles`` 4,110 against 4,112, with the measured report from 10,736 ns to 147,263 ns.
+The workload gives ``report_cycles`` 16,392 against the limit of 16,400 and ``flush_cycles`` 4,109 against 4,112, with the measured report from 10,736 ns to 147,263 ns.
 
 The jtag run fails because a ``jtag_trst_n`` pulse after a BIST run started from the TAP starts a second run, so the MBIST register captures busy where done is expected.
 The interface manual's section Resets allows ``jtag_trst_n`` to change nothing but the TAP, its registers and ``test_mode``.

@@ -792,9 +792,12 @@ module vcu_tb;
     beat_index = 0;
   endtask
 
+  // the specified latency from handshake to row write splits the time between the two figures
+  localparam int WRITE_LATENCY = 9;
+
   task automatic print_figures();
-    $display("FIGURE report_cycles %0d", segment_last_cycle - segment_first_cycle + 1 + 8);
-    $display("FIGURE flush_cycles %0d", image_end_cycle - (segment_last_cycle + 8));
+    $display("FIGURE report_cycles %0d", segment_last_cycle - segment_first_cycle + 1 + WRITE_LATENCY);
+    $display("FIGURE flush_cycles %0d", image_end_cycle - (segment_last_cycle + WRITE_LATENCY));
     $display("FIGURE update_start_ns %0d", longint'(segment_first_time));
     $display("FIGURE update_end_ns %0d", longint'(segment_last_time));
   endtask
