@@ -29,7 +29,7 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_floorplan.odb $(FLOW_DIR)/vcu_slice
 $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/3_place.odb $(FLOW_DIR)/vcu_slice/clock.tcl $(SLICE_SETUP)
 	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/clock.tcl > $(SLICE_BUILD)/logs/4_cts.log 2>&1
 
-$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_cts.odb $(FLOW_DIR)/vcu_slice/route.tcl $(SLICE_SETUP)
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/4_cts.odb $(FLOW_DIR)/vcu_slice/route.tcl $(SLICE_SETUP)
 	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/route.tcl > $(SLICE_BUILD)/logs/5_route.log 2>&1
 
 $(SLICE_BUILD)/reports/3_place_check.txt: $(SLICE_BUILD)/3_place.odb scripts/check_floorplan.py
@@ -43,13 +43,13 @@ slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
 slice-check: $(SLICE_BUILD)/reports/3_place_check.txt
 slice-cts: $(SLICE_BUILD)/4_cts.odb
-slice-route: $(SLICE_BUILD)/5_route.odb
+slice-route: $(SLICE_BUILD)/6_final.odb
 
 # the check must refuse a slice whose SRAM is turned
 test-check-floorplan: $(SLICE_BUILD)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) tests/check_floorplan.sh $(SLICE_BUILD)/3_place.def $(FLOW_DIR)/vcu_slice/setup.tcl
 
-slice-ci: slice-check test-check-floorplan
+slice-ci: slice-check test-check-floorplan test-flow-checks
 
 # pictures
 doc/images/vcu_slice_place.png: $(SLICE_BUILD)/3_place.odb scripts/layout_image.tcl
@@ -100,3 +100,9 @@ $(TOP_BUILD)/reports/3_place_check.txt: $(TOP_BUILD)/3_place.odb scripts/check_f
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-check: $(TOP_BUILD)/reports/3_place_check.txt
+
+# the flow's own checks must refuse a spoiled slice
+test-flow-checks: $(SLICE_BUILD)/3_place.odb
+	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PLACED=$(SLICE_BUILD)/3_place.odb $(pnr) tests/flow_checks.tcl
+
+.PHONY: test-flow-checks

@@ -146,15 +146,17 @@ class Checker:
         self.failures.append("%s: %s" % (check, message))
 
     def core(self):
-        rows = self.design.rows
-        return (min(row[0] for row in rows), min(row[1] for row in rows),
-                max(row[2] for row in rows), max(row[3] for row in rows) + self.row_height())
+        """The bounding box of the rows and the macros, since the rows are cut beside the macros."""
+        height = self.row_height()
+        boxes = [(row[0], row[1], row[2], row[3] + height) for row in self.design.rows]
+        boxes += [self.box(name) for name in self.macros()]
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
 
     def row_height(self):
-        heights = sorted({round(b[1] - a[1], 3) for a, b in zip(sorted(self.design.rows, key=lambda row: row[1]),
-                                                                 sorted(self.design.rows, key=lambda row: row[1])[1:])
-                          if b[1] > a[1]})
-        return heights[0] if heights else 3.78
+        ys = sorted({row[1] for row in self.design.rows})
+        steps = [round(b - a, 3) for a, b in zip(ys, ys[1:])]
+        return min(steps) if steps else 3.78
 
     def box(self, name):
         component = self.design.components[name]

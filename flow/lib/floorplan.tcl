@@ -32,7 +32,7 @@ proc std_cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE" || [string match "CORE_*" [$master getType]]} {
+    if {[$master getType] eq "CORE" || ([string match "CORE_*" [$master getType]] && [$master getType] ne "CORE_SPACER")} {
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
@@ -101,4 +101,22 @@ proc add_supply_tap {net_name layer x strap length} {
   odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
     [expr {$center - $half}] [$strap yMin] [expr {$center + $half}] [$strap yMax]
   $pin setPlacementStatus FIRM
+}
+
+# instances that match stay within a box, which other cells may share
+proc keep_in_box {name pattern box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no instance matches $pattern"
+  }
+  puts [format "floorplan: %d instances of %s kept in %s" $count $pattern $name]
 }

@@ -1,5 +1,6 @@
 set ::platform $::env(PLATFORM_DIR)
 set ::sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set ::rcx_rules $::platform/IHP_rcx_patterns.rules
 
 proc read_platform {{corners {slow}}} {
   read_lef $::platform/lef/sg13g2_tech.lef
@@ -67,4 +68,14 @@ proc load_stage {odb {corners {slow}}} {
   read_sdc_strict $::env(SDC)
   set_platform_rc
   set_platform_dont_use
+}
+
+# the SRAM's layout holds empty bit-cell placeholders
+proc write_platform_gds {file} {
+  set cells [list $::platform/gds/sg13g2_stdcell.gds $::platform/gds/$::sram_master.gds]
+  foreach lef [block_lefs] {
+    lappend cells [file rootname $lef].gds
+  }
+  write_gds -tech $::platform/sg13g2.lyt -cells $cells \
+    -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} $file
 }

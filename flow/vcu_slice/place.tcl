@@ -8,7 +8,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # synthesis buffers go, placement buffers anew
 remove_buffers
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 
 # four chains by column, each down and up again to the north edge, each ending in a lockup latch
 set groups [chains_by_column [scan_flops $scan_exclude] $scan_chain_count $scan_strip]
@@ -25,10 +25,13 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
+repair_timing -setup
+detailed_placement
 check_placement
 require_constrained_endpoints
 require_legal_macros
 require_connected_supplies {VDD VSS}
 
 report_stage 3_place
+report_congestion_estimate 3_place
 write_stage 3_place

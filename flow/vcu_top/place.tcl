@@ -30,10 +30,13 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
+repair_timing -setup
+detailed_placement
 check_placement
 require_constrained_endpoints
 require_legal_macros
 require_connected_supplies {VDD VSS}
 
 report_stage 3_place
+report_congestion_estimate 3_place
 write_stage 3_place
