@@ -30,6 +30,8 @@ OP_RST_JTAG = 0x12
 OP_TRST_IDCODE = 0x13
 OP_WAIT_ACCEPTED = 0x14
 OP_JTAG_TLR = 0x15
+OP_MARK = 0x16
+OP_ELAPSED = 0x17
 
 FLAG_ERROR = 0x100
 FLAG_ANY_ERROR = 0x200
@@ -406,6 +408,28 @@ def case_bands():
     case.command(vm.FLUSH)
     case.flushes()
 
+    # band lookup on every stream: one table a report with all eight bands inside one stream's tones
+    for stream in range(4):
+        base = 1024 * stream
+        for index in range(8):
+            case.wr(vm.BAND + 4 * index, vm.band_word(base + 64 + 120 * index, index & 1, 24 + 29 * index,
+                                                       int(index != 5)))
+        words = []
+        for other in range(4):
+            if other != stream:
+                words.append(case.random_words(other, 6))
+                continue
+            tones = [case.random.randrange(64) for _ in range(3)]
+            for index in range(8):
+                tones += [64 + 120 * index + case.random.randrange(120) for _ in range(3)]
+            case.random.shuffle(tones)
+            stream_words = [case.word(stream, tone // 16, case.random.randrange(8), tone % 16) for tone in tones]
+            stream_words[-1] |= 1 << 31
+            words.append(stream_words)
+        case.send(words)
+    case.command(vm.FLUSH)
+    case.flushes()
+
     # steady 10 + 10j under normalized LMS from P = 0
     bands = [vm.band_word(0, 0, 0, 0), vm.band_word(1024, 1, 255, 1), vm.band_word(2048, 1, 128, 1),
              vm.band_word(3072, 0, 0, 0)] + [vm.band_word(4095, 0, 0, 0)] * 4
@@ -689,6 +713,17 @@ def case_jtag():
     case.jir(IR_SCAN)
     case.jdr(1, 0, 0)
 
+    # in test mode every SRAM reads as zero, seen in the auto-flush of a report of misrouted words;
+    # the APB side then runs on clk, so the registers wait until test_mode is cleared
+    case.wr(vm.CTRL, 1)
+    case.jdr(1, 1, 0)
+    case.send([[vm.pack_word(1, 2, 1024 * ((stream + 1) % 4) + 37, 3, -3)] for stream in range(4)], background=True)
+    case.model.flush_images[-1] = [[0] * 8 for _ in range(vm.SLICES * vm.ROWS)]
+    case.flushes()
+    case.jdr(1, 0, 1)
+    case.wr(vm.CTRL, 0)
+    case.check_counters()
+
     # MBIST: idle, started by bit 0, busy, then done with no fail bit
     case.jir(IR_MBIST)
     case.jdr(18, 0x3FFFE, 0)
@@ -804,6 +839,69 @@ def case_mbist():
     return case
 
 
+# stuck read data bits for the memory test model, as the mbist_fault run's +sram_fault lists them:
+# per slice and BIST session, one macro with a bit stuck at 0, one with a bit stuck at 1, two sound
+SRAM_FAULTS = [
+    (0, 0, 5, 0, 1), (0, 1, 37, 1, 1), (0, 2, 62, 0, 2), (0, 3, 0, 1, 2),
+    (1, 1, 20, 0, 1), (1, 2, 51, 1, 1), (1, 3, 33, 0, 2), (1, 0, 14, 1, 2),
+    (2, 2, 47, 0, 1), (2, 3, 8, 1, 1), (2, 0, 26, 0, 2), (2, 1, 63, 1, 2),
+    (3, 3, 31, 0, 1), (3, 0, 58, 1, 1), (3, 1, 2, 0, 2), (3, 2, 40, 1, 2),
+]
+
+
+def sram_fault_plusarg():
+    return "+sram_fault=" + ",".join("slice%d.sram%d:%d:%d:%d" % fault for fault in SRAM_FAULTS)
+
+
+def fault_bits(session):
+    return sum(1 << (4 * slice_index + sram) for slice_index, sram, _, _, when in SRAM_FAULTS if when == session)
+
+
+def read_faulty_row(case, slice_index, row, session):
+    """A row that BIST left zero, read through the stuck-at-1 bits of its macros."""
+    slots = [0] * 8
+    for fault_slice, sram, bit, value, when in SRAM_FAULTS:
+        if fault_slice == slice_index and when == session and value:
+            slots[2 * sram + bit // 32] |= 1 << (bit % 32)
+    case.wr(vm.ROW_ADDR, slice_index << 9 | row)
+    case.command(vm.ROW_READ)
+    case.wait_status(vm.ROW_BUSY)
+    for slot in range(8):
+        case.rd_expect(vm.ROW_DATA + 4 * slot, slots[slot])
+
+
+def case_mbist_fault():
+    case = Case("mbist_fault", 40000, 11)
+    case.start()
+
+    # first session from the register file, on an idle block: the elements alone take 5,120 cycles,
+    # and the whole run about 5,200
+    first = fault_bits(1)
+    case.op(OP_MARK)
+    case.command(vm.BIST)
+    case.wait_status(vm.BIST_BUSY)
+    case.op(OP_ELAPSED, 5120, 5300)
+    case.rd_expect(vm.BIST_RESULT, 1 << 16 | first)
+    case.jir(IR_MBIST)
+    case.jdr(18, 0, 1 | first << 2)
+    read_faulty_row(case, 0, 0, 1)
+    read_faulty_row(case, 1, 0x155, 1)
+    read_faulty_row(case, 3, 511, 1)
+
+    # second session from the TAP, on the other two macros of each slice
+    second = fault_bits(2)
+    case.jdr(18, 1, 1 | first << 2)
+    case.idle(200)
+    case.jdr(18, 0, 2)
+    case.rd_expect(vm.BIST_RESULT, 0)
+    case.model.bist()
+    case.wait_status(vm.BIST_BUSY)
+    case.jdr(18, 0, 1 | second << 2)
+    case.rd_expect(vm.BIST_RESULT, 1 << 16 | second)
+    read_faulty_row(case, 2, 0x0AA, 2)
+    return case
+
+
 def case_misroute():
     case = Case("misroute", 40000, 9)
     case.start(auto_flush=1)
@@ -881,7 +979,7 @@ def case_skew():
 
 
 CASES = [case_workload, case_stalls, case_hazards, case_bands, case_resets, case_apb, case_jtag,
-         case_mbist, case_misroute, case_skew]
+         case_mbist, case_misroute, case_skew, case_mbist_fault]
 
 
 def main():
@@ -891,7 +989,7 @@ def main():
     for build in CASES:
         case = build()
         case.write(folder)
-        print("%-9s %5d ops %6d words %d images" % (
+        print("%-11s %5d ops %6d words %d images" % (
             case.name, len(case.ops), sum(sum(map(len, s)) for s in case.segments), len(case.model.flush_images)))
 
 

@@ -48,6 +48,7 @@ sources.VSS = [["TopMetal2", 1312.96, 1892.68], ["TopMetal2", 2625.92, 1892.68],
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "vcu_slice"

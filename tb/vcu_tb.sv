@@ -36,6 +36,8 @@ module vcu_tb;
   localparam logic [7:0] OP_TRST_IDCODE = 8'h13;
   localparam logic [7:0] OP_WAIT_ACCEPTED = 8'h14;
   localparam logic [7:0] OP_JTAG_TLR = 8'h15;
+  localparam logic [7:0] OP_MARK = 8'h16;
+  localparam logic [7:0] OP_ELAPSED = 8'h17;
 
   typedef enum logic [3:0] {
     TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
@@ -777,6 +779,16 @@ module vcu_tb;
     end while (error !== 1'b0 || (data & mask) !== value);
   endtask
 
+  // core cycles from a mark, to bound the length of a run of the memory test
+  longint mark_cycle;
+
+  task automatic check_elapsed(int least, int most);
+    longint elapsed;
+    elapsed = cycle - mark_cycle;
+    if (elapsed < least || elapsed > most)
+      fail($sformatf("%0d cycles since the mark, expected %0d to %0d", elapsed, least, most));
+  endtask
+
   task automatic wait_images(int count);
     while (images_done < count)
       @(posedge clk);
@@ -852,6 +864,8 @@ module vcu_tb;
           repeat (5) tck_move(1'b1);
           tck_move(1'b0);
         end
+        OP_MARK:          mark_cycle = cycle;
+        OP_ELAPSED:       check_elapsed(int'(a), int'(b));
         default: begin
           fail($sformatf("unknown operation %h at %0d", code, pc - 1));
           return;
@@ -919,6 +933,7 @@ module vcu_tb;
     scan_in = '0;
     errors = 0;
     cycle = 0;
+    mark_cycle = 0;
     core_judge = 1'b0;
     apb_judge = 1'b0;
     jtag_judge = 1'b0;
