@@ -58,7 +58,18 @@ test-check-scan-shift: $(call written,$(NETLISTS))
 	$(call need,$(NETLISTS))
 	$(bench_env) tests/check_scan_shift.sh $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(CHECKS)/test_scan_shift
 
+# control outputs known after reset, in four states
+.PHONY: check-xprop test-check-xprop
+check-xprop: $(call written,$(NETLISTS))
+	$(call need,$(NETLISTS))
+	$(call report,$(bench_env) scripts/run_bench.sh "xprop top" $(CHECKS)/xprop scripts/vcu_xprop_top_tb.sv \
+	  $(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST),xprop)
+
+test-check-xprop: $(call written,$(NETLISTS))
+	$(call need,$(NETLISTS))
+	$(bench_env) tests/check_xprop.sh $(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST) $(CHECKS)/test_xprop
+
 # all of them
 .PHONY: checks test-checks
-checks: check-scan-shift-slice check-scan-shift-top
-test-checks: test-check-scan-shift
+checks: check-scan-shift-slice check-scan-shift-top check-xprop
+test-checks: test-check-scan-shift test-check-xprop
