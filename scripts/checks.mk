@@ -69,7 +69,49 @@ test-check-xprop: $(call written,$(NETLISTS))
 	$(call need,$(NETLISTS))
 	$(bench_env) tests/check_xprop.sh $(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST) $(CHECKS)/test_xprop
 
+# flat timing of the top with its four slices, one mode and corner a session (make -j4)
+FLAT_TIMER ?= sta -no_init -exit
+FLAT_MODES ?= func shift capture bist
+CHECK_CORNERS := slow fast
+
+# sign-off's parasitics, NAME/parasitics/CORNER.spef below this folder; empty to time without
+CHECK_SPEF ?= build/signoff
+corner_name.slow := slow_1p08V_125C
+corner_name.fast := fast_1p32V_m40C
+spef = $(if $(CHECK_SPEF),$(CHECK_SPEF)/$(1)/parasitics/$(corner_name.$(2)).spef)
+
+flat_env = CORNER=$(1) KIT_REF=$(CHECK_KIT) SRAM=$(CHECK_SRAM) TOP_NETLIST=$(TOP_CHECK_NETLIST) \
+  SLICE_NETLIST=$(SLICE_CHECK_NETLIST) TOP_SPEF=$(call spef,vcu_top,$(1)) SLICE_SPEF=$(call spef,vcu_slice,$(1)) \
+  FLAT_TIMER="$(FLAT_TIMER)" CHECK_TIMEOUT=$(CHECK_TIMEOUT)
+flat_session = mkdir -p $(@D) && $(flat_env) SDC=constraints/vcu_top/$(2).sdc PATHS=$(@:.log=.paths) \
+  timeout $(CHECK_TIMEOUT) $(FLAT_TIMER) scripts/$(3).tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+.PHONY: check-flat-timing test-check-flat-timing
+$(CHECKS)/flat_timing/%.log: $(call written,$(NETLISTS)) check-always
+	$(call need,$(NETLISTS))
+	$(call flat_session,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*)),flat_timing)
+
+check-flat-timing: $(foreach mode,$(FLAT_MODES),$(CHECK_CORNERS:%=$(CHECKS)/flat_timing/$(mode)_%.log))
+	$(call report,python3 scripts/flat_timing_report.py $^,flat_timing)
+
+test-check-flat-timing: $(call written,$(NETLISTS))
+	$(call need,$(NETLISTS))
+	$(call flat_env,slow) tests/check_flat_timing.sh $(CHECKS)/test_flat_timing
+
+# clock arrival on both sides of each slice's ports, flat, in the functional mode
+.PHONY: check-port-skew test-check-port-skew
+$(CHECKS)/port_skew/%.log: $(call written,$(NETLISTS)) check-always
+	$(call need,$(NETLISTS))
+	$(call flat_session,$*,func,port_skew)
+
+check-port-skew: $(CHECK_CORNERS:%=$(CHECKS)/port_skew/%.log)
+	$(call report,python3 scripts/port_skew_report.py $^,port_skew)
+
+test-check-port-skew: $(call written,$(NETLISTS))
+	$(call need,$(NETLISTS))
+	$(call flat_env,slow) tests/check_port_skew.sh $(CHECKS)/test_port_skew
+
 # all of them
 .PHONY: checks test-checks
-checks: check-scan-shift-slice check-scan-shift-top check-xprop
-test-checks: test-check-scan-shift test-check-xprop
+checks: check-scan-shift-slice check-scan-shift-top check-xprop check-flat-timing check-port-skew
+test-checks: test-check-scan-shift test-check-xprop test-check-flat-timing test-check-port-skew
