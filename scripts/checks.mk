@@ -111,7 +111,32 @@ test-check-port-skew: $(call written,$(NETLISTS))
 	$(call need,$(NETLISTS))
 	$(call flat_env,slow) tests/check_port_skew.sh $(CHECKS)/test_port_skew
 
+# plain channels between the slices
+.PHONY: check-channels test-check-channels
+check-channels:
+	$(call need,$(TOP_CHECK_DEF) $(SLICE_CHECK_LEF))
+	$(call report,PLATFORM_DIR=$(CHECK_PLATFORM) python3 scripts/channels.py $(TOP_CHECK_DEF) \
+	  --lef $(SLICE_CHECK_LEF),channels)
+
+test-check-channels:
+	$(call need,$(TOP_CHECK_DEF) $(SLICE_CHECK_LEF))
+	PLATFORM_DIR=$(CHECK_PLATFORM) tests/check_channels.sh $(TOP_CHECK_DEF) $(SLICE_CHECK_LEF)
+
+# routed scan wire at each level
+.PHONY: check-scan-wire test-check-scan-wire
+check-scan-wire:
+	$(call need,$(SLICE_CHECK_DEF) $(TOP_CHECK_DEF) $(SLICE_CHECK_LEF))
+	$(call report,{ PLATFORM_DIR=$(CHECK_PLATFORM) python3 scripts/scan_wire.py $(SLICE_CHECK_DEF); slice=$$?; \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) python3 scripts/scan_wire.py $(TOP_CHECK_DEF) --lef $(SLICE_CHECK_LEF) && \
+	  [ $$slice -eq 0 ]; },scan_wire)
+
+test-check-scan-wire:
+	$(call need,$(SLICE_CHECK_DEF))
+	PLATFORM_DIR=$(CHECK_PLATFORM) tests/check_scan_wire.sh $(SLICE_CHECK_DEF)
+
 # all of them
 .PHONY: checks test-checks
-checks: check-scan-shift-slice check-scan-shift-top check-xprop check-flat-timing check-port-skew
-test-checks: test-check-scan-shift test-check-xprop test-check-flat-timing test-check-port-skew
+checks: check-scan-shift-slice check-scan-shift-top check-xprop check-flat-timing check-port-skew \
+  check-channels check-scan-wire
+test-checks: test-check-scan-shift test-check-xprop test-check-flat-timing test-check-port-skew \
+  test-check-channels test-check-scan-wire
