@@ -13,9 +13,10 @@ SLICE_CHECK_DEF ?= build/vcu_slice/$(SLICE_CHECK_STAGE).def
 TOP_CHECK_DEF ?= build/vcu_top/$(TOP_CHECK_STAGE).def
 SLICE_CHECK_LEF ?= build/vcu_slice/abstract/vcu_slice.lef
 
-# netlists, written from the DEF unless a final netlist is named
-SLICE_CHECK_NETLIST ?= $(CHECKS)/vcu_slice/$(SLICE_CHECK_STAGE).v
-TOP_CHECK_NETLIST ?= $(CHECKS)/vcu_top/$(TOP_CHECK_STAGE).v
+# netlists: the flow's own for the stage, or else one written here from the DEF
+stage_netlist = $(or $(wildcard build/$(1)/$(2).v),$(CHECKS)/$(1)/$(2).v)
+SLICE_CHECK_NETLIST ?= $(call stage_netlist,vcu_slice,$(SLICE_CHECK_STAGE))
+TOP_CHECK_NETLIST ?= $(call stage_netlist,vcu_top,$(TOP_CHECK_STAGE))
 NETLISTS := $(SLICE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 
 .PHONY: check-always
@@ -26,7 +27,7 @@ check-always:
 need = for file in $(1); do [ -f $$file ] || { echo "FAIL $$file does not exist"; exit 1; }; done
 report = set -o pipefail; mkdir -p $(CHECKS) && $(1) 2>&1 | tee $(CHECKS)/$(2).txt
 
-# netlists from layout; a named final netlist is only read
+# netlists from layout; one that the flow wrote is only read
 written = $(filter $(CHECKS)/%,$(1))
 def_netlist = $(call need,$(1) $(2)) && mkdir -p $(@D) && PLATFORM_DIR=$(CHECK_PLATFORM) BLOCK_LEFS="$(2)" DEF=$(1) \
   NETLIST=$@ openroad -exit -no_init scripts/netlist_from_def.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
