@@ -113,3 +113,4 @@ clean-synth:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/eq*)
 
 include flow/flow.mk
+include scripts/checks.mk
