@@ -32,6 +32,7 @@ OP_WAIT_ACCEPTED = 0x14
 OP_JTAG_TLR = 0x15
 OP_MARK = 0x16
 OP_ELAPSED = 0x17
+OP_JTAG_TMS = 0x18
 
 FLAG_ERROR = 0x100
 FLAG_ANY_ERROR = 0x200
@@ -694,6 +695,12 @@ def case_jtag():
     case.jdr(12, 0xA5C, 0xA5C << 1 & 0xFFF, pause=True)
     case.jir(IR_IDCODE, pause=True)
     case.jdr(32, 0, vm.IDCODE)
+
+    # Capture-DR and Capture-IR straight to Exit1, so Update-IR takes 0101, a BYPASS code
+    case.op(OP_JTAG_TMS, 5, 0b01101)
+    case.jdr(32, 0, vm.IDCODE)
+    case.op(OP_JTAG_TMS, 6, 0b011011)
+    case.jdr(12, 0x3C5, 0x3C5 << 1 & 0xFFF)
 
     # BYPASS for its own code and for every unused one
     for code in (IR_BYPASS, 0x0, 0x2, 0x5, 0x7, 0xA, 0xE):

@@ -38,6 +38,7 @@ module vcu_tb;
   localparam logic [7:0] OP_JTAG_TLR = 8'h15;
   localparam logic [7:0] OP_MARK = 8'h16;
   localparam logic [7:0] OP_ELAPSED = 8'h17;
+  localparam logic [7:0] OP_JTAG_TMS = 8'h18;
 
   typedef enum logic [3:0] {
     TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
@@ -863,6 +864,10 @@ module vcu_tb;
         OP_JTAG_TLR: begin
           repeat (5) tck_move(1'b1);
           tck_move(1'b0);
+        end
+        OP_JTAG_TMS: begin
+          for (int index = 0; index < int'(a); index++)
+            tck_move(b[index]);
         end
         OP_MARK:          mark_cycle = cycle;
         OP_ELAPSED:       check_elapsed(int'(a), int'(b));

@@ -55,6 +55,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   int          session = 0;
   logic        bist_en_seen = 1'b1;
 
+  // the digit after a word of the instance path, which a netlist may write with escaped generate brackets
   function automatic int number_after(string text, string word);
     int position;
     position = -1;
