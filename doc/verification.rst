@@ -71,10 +71,21 @@ Besides the checks that each program makes, these hold in every run:
 
 The SRAM wrapper's assertion on ``A_MEN`` and ``A_BIST_MEN`` around every change of ``A_BIST_EN`` is active in every run, and so are the RTL's own assertions.
 
+Memory test model
+-----------------
+
+A fault-free SRAM never sets a fail flag, so the runs replace the kit's model of the macro with ``tests/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv``.
+It has the macro's ports, contains the kit's behavioural core, and without a fault behaves exactly as the kit's model.
+The plusarg ``+sram_fault`` lists faults, separated by commas, each as ``sliceS.sramQ:BIT:VALUE[:SESSION]``.
+Such a fault holds read data bit BIT of SRAM Q in slice S at VALUE, for every address and for both the functional and the BIST port.
+The model finds S and Q in its own instance path, reading past escaped generate brackets, so that the same list can also serve a netlist.
+A fault with a session holds only from that rise of ``A_BIST_EN``, counted from 1, until the next rise, so one run can see every macro both faulty and sound.
+The sign-off configurations of both levels name the file, with the kit's core, as the macro's model.
+
 Runs
 ----
 
-The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazards``, ``+test=bands``, ``+test=resets``, ``+test=apb``, ``+test=jtag``, ``+test=mbist``, ``+test=misroute`` and ``+test=skew``.
+The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazards``, ``+test=bands``, ``+test=resets``, ``+test=apb``, ``+test=jtag``, ``+test=mbist``, ``+test=misroute``, ``+test=skew`` and ``+test=mbist_fault``, which also takes the ``+sram_fault`` list that ``SRAM_FAULTS`` in ``model/gen_cases.py`` gives.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +103,7 @@ The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazar
      - Four reports, each after a ``pilot_load`` that gives every disturber a different one of the four pilot phases. Each stream sends one row's 16 tones back to back, rows repeating at distances of 2, 3, 4 and 5 slots, random row orders, and a row whose tones fall in two bands of different rules. Coefficients written near both limits by row writes saturate.
      - R1
    * - bands
-     - A clear with ``P_INIT`` = 0 followed by normalized samples, averaging shifts 0 and 16 (and a write of 31, which stores 16), tones in no band, disabled bands, bands whose starts are out of order, and 26 reports of a steady 10 + 10j error under normalized LMS from P = 0 that move every coefficient of the row. Rows are read back through the indirect access and flushed.
+     - A clear with ``P_INIT`` = 0 followed by normalized samples, averaging shifts 0 and 16 (and a write of 31, which stores 16), tones in no band, disabled bands, bands whose starts are out of order, four tables that each place all eight bands, of different rules and steps and one disabled, inside one stream's tones, with a report that reaches every band and the tones below the first, and 26 reports of a steady 10 + 10j error under normalized LMS from P = 0 that move every coefficient of the row. Rows are read back through the indirect access and flushed.
      - R11, C1
    * - resets
      - ``rst_n`` in mid-traffic with an APB read waiting through it, again with a read in the first cycle after it, and in the middle of a flush; the ports refuse words during and after it until a clear, and the TAP keeps its instruction. ``apb_presetn`` during a write in mid-traffic and during a read while a row read waits for a flush, each followed by an access in the first cycle after release. ``jtag_trst_n`` in mid-traffic, and while ``test_mode`` is set, where it clears ``test_mode`` and an ``rst_n`` pulse does not. Every report is flushed and checked.
@@ -101,7 +112,7 @@ The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazar
      - The reset value of every register, a write and read back of every writable field, ignored address bits 1:0, unmapped addresses, writes to read-only registers, commands with no bit or two bits, commands refused before the rows are valid, during a clear, during a flush, during BIST and while a report is active, indirect row reads and writes on every slice, a report paused by row accesses, and the counters and status bits.
      -
    * - jtag
-     - IDCODE after reset, IDCODE after ``jtag_trst_n`` released with TMS high and followed at once by TMS = 0, 1, 0, 0, shifts through Pause-IR and Pause-DR, BYPASS for its code and six unused codes, SCAN setting and clearing ``test_mode`` and Test-Logic-Reset clearing it, MBIST idle, started by bit 0, busy and done, and ``jtag_trst_n`` while the results stand.
+     - IDCODE after reset, IDCODE after ``jtag_trst_n`` released with TMS high and followed at once by TMS = 0, 1, 0, 0, shifts through Pause-IR and Pause-DR, Capture-DR and Capture-IR followed at once by Exit1, so that Update-IR takes the captured 0101, BYPASS for its code and six unused codes, SCAN setting and clearing ``test_mode`` and Test-Logic-Reset clearing it, an auto-flush in test mode in which every row reads as zero, MBIST idle, started by bit 0, busy and done, and ``jtag_trst_n`` while the results stand.
      - C5
    * - mbist
      - BIST from the register file and from the TAP, each started in mid-traffic, both passing on all 16 SRAMs, leaving every row zero and abandoning the report. A second start from the TAP during the run is ignored, and a ``jtag_trst_n`` pulse during the run leaves it running. BIST during a flush, which ends after whole rows and sets ``flush_abandoned``. A clear during a flush, which waits for the flush's last row. A clear in mid-traffic.
@@ -112,6 +123,9 @@ The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazar
    * - skew
      - Stream 0 about 150 cycles ahead of the others and running into the next report, held until the report and its auto-flush end. Without auto-flush, stream 3 running ahead with random gaps on every stream.
      - R7
+   * - mbist_fault
+     - Two BIST sessions on an idle block with stuck read data bits, the first started from the register file and the second from the TAP. In each session every slice has one SRAM with a bit stuck at 0, one with a bit stuck at 1 and two sound ones, and the second session swaps the faulty and the sound pairs. ``BIST_RESULT`` and the MBIST register must show exactly the faulty SRAMs, with ``pass`` at 0, and the fail bits of the first session must be gone after the second. A stuck-at-1 bit fails the first read of zeros, in the second March element, and a stuck-at-0 bit the first read of ones, in the third. Rows read after each session show the stuck-at-1 bits and are otherwise zero. The first session must take between 5,120 cycles, the March elements alone, and 5,300 cycles, from the start of the command's transfer to the status read that sees it end.
+     -
 
 Review findings
 ---------------
@@ -162,6 +176,7 @@ Not run
 R9 needs ``LANES`` = 4, and the design uses 8; the testbench overrides no parameter, so the hazard runs at four lanes would need a second configuration of the design.
 R6 and R10 are properties of the layout and are judged there.
 A BIST request from the APB and the TAP in the same cycle cannot be aimed at from the ports, whose clocks are unrelated, and is not run.
+The memory test model holds whole read data bits; faults of single cells, of coupling between cells and of the address decoder are not modelled.
 The scan chains are not exercised here; ``scan_en`` and ``scan_in`` stay at 0.
 
 Choices where the documents are silent
@@ -193,36 +208,94 @@ Times are the simulation's own, without the build of about ten seconds.
      - 0.4
    * - stalls
      - pass
-     - 0.3
+     - 0.4
    * - hazards
      - pass
-     - 0.2
+     - 0.3
    * - bands
      - pass
-     - 0.3
+     - 0.6
    * - resets
      - pass
-     - 0.5
+     - 0.8
    * - apb
      - pass
-     - 0.2
+     - 0.3
    * - jtag
-     - fail, listed in ``tb/pending``
-     - 0.2
+     - pass
+     - 0.4
    * - mbist
      - pass
-     - 1.1
+     - 0.9
    * - misroute
      - pass
      - 0.3
    * - skew
      - pass
+     - 0.4
+   * - mbist_fault
+     - pass
      - 0.3
 
 The workload gives ``report_cycles`` 16,392 against the limit of 16,400 and ``flush_cycles`` 4,109 against 4,112, with the measured report from 10,736 ns to 147,263 ns.
-
-The jtag run fails because a ``jtag_trst_n`` pulse after a BIST run started from the TAP starts a second run, so the MBIST register captures busy where done is expected.
-The interface manual's section Resets allows ``jtag_trst_n`` to change nothing but the TAP, its registers and ``test_mode``.
+The first BIST session of mbist_fault takes 5,150 cycles by the testbench's measure.
 
 All runs also pass from random and all-ones start states of the RTL's registers, with the RTL's assertions off, since those assertions are not disabled before the first reset.
-Verilator's line coverage of the RTL over the ten runs is 98% (358 of 365 points); the lines not reached are a BIST fail flag, which a fault-free memory model never sets, and the default arms of the TAP and quiesce state machines.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures coverage over all eleven runs and draws mutants of the RTL at each level, the slice's inside the top where it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants caught
+     - control mutants caught
+   * - ``vcu_top``
+     - 100% (859 of 859)
+     - 100% (400 of 400)
+     - 28 of 30
+     - 18 of 20
+   * - ``vcu_slice``
+     - 100% (344 of 344)
+     - 100% (124 of 124)
+     - 27 of 30
+     - 15 of 20
+
+Each survivor of a draw was given a run that catches it where a port can see it: the fault model for the March engine's compare, pattern and operation order, the length of an idle BIST run for its element and address sequence, four band tables for the band compare of each stream, and the test-mode flush for the SRAM wrappers' forced read data.
+The survivors below remain, because no port of the top can observe them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - change
+     - why no port sees it
+   * - slice reset synchronizer
+     - ``test_mode`` select inverted, or the first stage stuck at 1
+     - The slice then leaves reset up to two cycles earlier or later than the top. Every slice input comes from a register of the top, and no command reaches those registers within two cycles of ``rst_n`` rising, since each passes the APB bridge's or the TAP's synchronizer, so the slice sees only reset values in those cycles.
+   * - clock gate of the step unit
+     - clock inverted at the gate of the step or the product registers
+     - The registers then load at the falling edge, half a cycle early, with the same data, and every reader samples them at least one cycle after the load. A zero-delay simulation shows no difference, and static timing sees the half-cycle paths.
+   * - coefficient pipeline, stage valid bits
+     - reset lost on ``stage3`` or ``stage6``
+     - Any reset lasts at least two clock edges, since the slice's synchronizer releases it, and at the first edge these bits load 0 from registers that are reset. Before that edge they only open clock gates of data registers without reset, which are loaded again before they are read.
+   * - coefficient pipeline, operation of the update stage
+     - loaded in every cycle but stage 4 instead of in stage 4
+     - The operation then differs only where two operations of different kinds enter two cycles apart. The top separates every clear, slot write and row read from samples by the quiesce sequence's 12-cycle drain.
+   * - coefficient pipeline, ``busy``
+     - without ``op_valid`` and ``stage3``
+     - The flush unit reads a row only with credit, which reaches a slice four cycles after a flush starts at the earliest. No operation enters a slice later than two cycles after that start, so ``stage4`` keeps ``busy`` set whenever the dropped terms would.
+   * - coefficient pipeline, read enable of one SRAM
+     - read enable set with every write
+     - A write then also loads the written word into the read registers, one cycle after the row that they held was selected. Rows read for a flush or an indirect access never meet a write, because the top drains the pipeline first.
+   * - March engine, ``done``
+     - set at the start of a run or from Settle on
+     - The top takes ``done`` only with ``busy`` at 0, and only after a 12-cycle drain in which ``busy`` has risen, so ``done`` during a run is never seen. The slice's ``bist_done`` output adds nothing that the top uses beyond ``busy``.
+   * - power unit rounding
+     - bit 0 of the averaging mask stuck at 1
+     - Equivalent. Bit 0 enters only through the half-weight bit and the borrow, and the borrow also needs a mask wider than one bit, where bit 0 is 1 anyway. The command's proof did not finish within its minute.
