@@ -109,6 +109,11 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 	$(SIGNOFF) run signoff/vcu_slice.toml --early $(SLICE_EARLY) --out $(BUILD)/vcu_slice/early
 	$(SIGNOFF) run signoff/vcu_top.toml --early $(TOP_EARLY) --out $(BUILD)/vcu_top/early
 
+# unit bench of the March C- engine against sound and faulty memories
+.PHONY: march-unit
+march-unit:
+	$(UNIT_SIM) vcu_march_engine_tb tests/unit/vcu_march_engine_tb.sv tests/unit/vcu_faulty_sram.sv rtl/vcu_march_engine.sv
+
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/eq*)
 
