@@ -60,10 +60,15 @@ doc/images/vcu_slice_place.png: $(SLICE_BUILD)/3_place.odb scripts/layout_image.
 images: doc/images/vcu_slice_place.png
 
 # slice views for the top, one corner a session
-SLICE_ABSTRACT_STAGE ?= 3_place
+SLICE_ABSTRACT_STAGE ?= 6_final
+SLICE_VIEWS_SDC ?= constraints/vcu_slice/views.sdc
 SLICE_VIEWS := $(SLICE_BUILD)/abstract
-$(SLICE_VIEWS)/vcu_slice_%.lib: $(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb $(FLOW_DIR)/vcu_slice/abstract.tcl
-	$(slice_env) CORNER=$* ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) $(pnr) $(FLOW_DIR)/vcu_slice/abstract.tcl > $(SLICE_BUILD)/logs/abstract_$*.log 2>&1
+$(SLICE_VIEWS)/vcu_slice_%.lib: $(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb $(FLOW_DIR)/vcu_slice/abstract.tcl $(SLICE_VIEWS_SDC)
+	$(slice_env) CORNER=$* ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) VIEWS_SDC=$(SLICE_VIEWS_SDC) \
+	  $(pnr) $(FLOW_DIR)/vcu_slice/abstract.tcl > $(SLICE_BUILD)/logs/abstract_$*.log 2>&1
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEWS)/vcu_slice_slow.lib $(SLICE_VIEWS)/vcu_slice_typ.lib $(SLICE_VIEWS)/vcu_slice_fast.lib
 
 $(SLICE_VIEWS)/vcu_slice.lef: $(SLICE_VIEWS)/vcu_slice_slow.lib
 

@@ -103,20 +103,45 @@ proc add_supply_tap {net_name layer x strap length} {
   $pin setPlacementStatus FIRM
 }
 
-# instances that match stay within a box, which other cells may share
+# instances that match stay within a box, which other cells may share, with the gates that drive their data
 proc keep_in_box {name pattern box} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
   set count 0
+  set gates 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
-      $region addInst $inst
-      incr count
+    if {![string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    $region addInst $inst
+    incr count
+    set driver [data_driver $inst]
+    if {$driver ne ""} {
+      $region addInst $driver
+      set_dont_touch [sta::db_inst_to_sta $driver]
+      incr gates
     }
   }
   if {$count == 0} {
     error "no instance matches $pattern"
   }
-  puts [format "floorplan: %d instances of %s kept in %s" $count $pattern $name]
+  puts [format "floorplan: %d instances of %s and %d gates before them kept in %s" $count $pattern $gates $name]
+}
+
+# the logic cell that drives a flop's D pin, if it is one
+proc data_driver {flop} {
+  set data [$flop findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$data getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE" && [$inst getRegion] eq "NULL"} {
+        return $inst
+      }
+    }
+  }
+  return ""
 }

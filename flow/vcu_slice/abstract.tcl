@@ -5,16 +5,30 @@ source $::env(FLOW_DIR)/vcu_slice/setup.tcl
 
 # one corner a session, so that each view keeps its own clock-to-output
 set corner $::env(CORNER)
+set stage $::env(ABSTRACT_STAGE)
 read_platform [list $corner]
-read_db $::env(BUILD)/$::env(ABSTRACT_STAGE).odb
-read_sdc_strict $::env(SDC)
+read_db $::env(BUILD)/$stage.odb
+set tree_built [expr {$stage in {4_cts 5_route 6_final}}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+read_sdc_strict $::env(VIEWS_SDC)
 set_platform_rc
-if {[llength [[ord::get_db_block] getNets]] > 0 && $::env(ABSTRACT_STAGE) ne "6_final"} {
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage eq "6_final"} {
+  extract_parasitics -ext_model_file $::rcx_rules
+} else {
   estimate_parasitics -placement
 }
 
-file mkdir $::env(BUILD)/abstract
+set views $::env(BUILD)/abstract
+file mkdir $views
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(BUILD)/abstract/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  if {[file exists $::env(BUILD)/$stage.gds]} {
+    file copy -force $::env(BUILD)/$stage.gds $views/$design.gds
+  }
 }
-write_timing_model -library_name ${design}_$corner $::env(BUILD)/abstract/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib

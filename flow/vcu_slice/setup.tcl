@@ -3,12 +3,12 @@ set design vcu_slice
 # outline
 set utilization_target 0.52
 set growth_after_scan 0.15
-set channel_width 60.0
+set channel_width 70.0
 set die_margin_x 3.84
 set die_margin_y 3.78
 set sram_gap 7.56
-set control_share 0.28
-set band_a_share 0.40
+set control_share 0.30
+set band_a_share 0.35
 
 # keep-outs: one site column and one row around each SRAM, more on the pin edge
 set keepout_x 1.92

@@ -40,10 +40,12 @@ set place_density 0.5
 
 # power grid
 set rail_width 0.44
-set band_strap_width 4.0
-set band_strap_pitch 40.0
-set band_strap_offset 10.0
+set band_strap_width 2.2
+set band_strap_pitch 75.6
+set band_strap_offset 13.6
 set top_strap_width 10.0
 set top_strap_pitch 100.0
 set top_strap_offset 20.0
 set tap_length 10.0
+set channel_strap_width 8.0
+set channel_strap_spacing 4.0
