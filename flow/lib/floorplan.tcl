@@ -103,30 +103,72 @@ proc add_supply_tap {net_name layer x strap length} {
   $pin setPlacementStatus FIRM
 }
 
-# instances that match stay within a box, which other cells may share, with the gates that drive their data
-proc keep_in_box {name pattern box} {
+# registers of a macro's output bus right under the pins that feed them, with the gates before them:
+# gates in the row next to the keep-out, registers in the two rows beyond, each row packed from the pins' places
+proc place_at_pins {macro pin_format pattern edge_y direction} {
   set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
-  set count 0
-  set gates 0
+  set rows [list [list] [list] [list]]
   foreach inst [$block getInsts] {
-    if {![string match $pattern [string map {\\ ""} [$inst getName]]]} {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {![string match $pattern $plain] || ![regexp {\[(\d+)\][^\[]*$} $plain - bit]} {
       continue
     }
-    $region addInst $inst
-    incr count
-    set driver [data_driver $inst]
-    if {$driver ne ""} {
-      $region addInst $driver
-      set_dont_touch [sta::db_inst_to_sta $driver]
-      incr gates
+    set pin [$macro findITerm [format $pin_format $bit]]
+    if {$pin eq "NULL"} {
+      error "[$macro getName] has no pin [format $pin_format $bit]"
+    }
+    set x [lindex [iterm_center $pin] 0]
+    lset rows [expr {1 + $bit % 2}] [concat [lindex $rows [expr {1 + $bit % 2}]] [list [list $x $inst]]]
+    set gate [data_driver $inst]
+    if {$gate ne ""} {
+      lset rows 0 [concat [lindex $rows 0] [list [list $x $gate]]]
+      set_dont_touch [sta::db_inst_to_sta $gate]
     }
   }
-  if {$count == 0} {
-    error "no instance matches $pattern"
+  set count 0
+  set wide [wide_rows]
+  for {set k 0} {$k < 3} {incr k} {
+    if {$direction eq "down"} {
+      set row [lindex [lsort -integer -decreasing -index 0 [lmap row $wide {expr {[lindex [$row getOrigin] 1] + [[$row getSite] getHeight] <= $edge_y ? [list [lindex [$row getOrigin] 1] $row] : [continue]}}]] $k 1]
+    } else {
+      set row [lindex [lsort -integer -index 0 [lmap row $wide {expr {[lindex [$row getOrigin] 1] >= $edge_y ? [list [lindex [$row getOrigin] 1] $row] : [continue]}}]] $k 1]
+    }
+    set y [lindex [$row getOrigin] 1]
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set next [$row getBBox]
+    set next [$next xMin]
+    foreach entry [lsort -integer -index 0 [lindex $rows $k]] {
+      lassign $entry x inst
+      set width [[$inst getMaster] getWidth]
+      set left [expr {$origin + (($x - $width / 2 - $origin) / $site) * $site}]
+      set left [expr {max($left, $next)}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left $y
+      $inst setPlacementStatus LOCKED
+      set next [expr {$left + $width}]
+      incr count
+    }
+    if {$next > [[$row getBBox] xMax]} {
+      error "the row at [microns $y] um cannot hold the registers of [$macro getName]"
+    }
   }
-  puts [format "floorplan: %d instances of %s and %d gates before them kept in %s" $count $pattern $gates $name]
+  puts [format "floorplan: %d registers and gates of %s placed at its pins" $count [$macro getName]]
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc wide_rows {} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] getDX] > [dbu 500]} {
+      lappend rows $row
+    }
+  }
+  return $rows
 }
 
 # the logic cell that drives a flop's D pin, if it is one

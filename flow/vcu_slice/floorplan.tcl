@@ -113,19 +113,14 @@ insert_tiecells sg13g2_tielo/L_LO -prefix tie_low_
 insert_tiecells sg13g2_tiehi/L_HI -prefix tie_high_
 scan_swap $scan_enable $scan_exclude
 
-# read registers under their SRAM's DOUT pins, which leave 1.68 ns for the wire and the setup
+# read registers at their SRAM's DOUT pins, which leave 1.68 ns for the wire and the setup
 foreach inst $srams orient {R0 MX R0 MX} q {0 1 2 3} {
   set box [$inst getBBox]
-  set x0 [microns [$box xMin]]
-  set x1 [microns [$box xMax]]
   if {$orient eq "R0"} {
-    set y1 [expr {[microns [$box yMin]] - $keepout_pins}]
-    set y0 [expr {$y1 - $read_register_depth}]
+    place_at_pins $inst {A_DOUT[%d]} [format $read_registers $q] [expr {[$box yMin] - [dbu $keepout_pins]}] down
   } else {
-    set y0 [expr {[microns [$box yMax]] + $keepout_pins}]
-    set y1 [expr {$y0 + $read_register_depth}]
+    place_at_pins $inst {A_DOUT[%d]} [format $read_registers $q] [expr {[$box yMax] + [dbu $keepout_pins]}] up
   }
-  keep_in_box read_registers_$q [format $read_registers $q] [list $x0 $y0 $x1 $y1]
 }
 
 write_db $::env(BUILD)/2_1_floorplan.odb

@@ -3,7 +3,7 @@ set design vcu_slice
 # outline
 set utilization_target 0.52
 set growth_after_scan 0.15
-set channel_width 70.0
+set channel_width 60.0
 set die_margin_x 3.84
 set die_margin_y 3.78
 set sram_gap 7.56
@@ -17,7 +17,6 @@ set keepout_pins 7.56
 
 # read registers, by SRAM
 set read_registers {u_coef_pipe.g_sram\[%d\].read_data*}
-set read_register_depth 22.68
 
 # pins, west to east along the north edge
 set pin_layer Metal4

@@ -1,0 +1,11 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001,vcu_slice,3_place,-4.248,-308.611,-0.668,,,226470,no setup repair at placement
+001,vcu_slice,3_place,-0.069,-0.069,-0.657,163,,221914,setup repair at placement; 60 um channels; TopMetal1 4.0 um every 20 um
+002,vcu_slice,5_route,-0.940,,,7,10593,,80 um channels; TopMetal1 4.0 um every 20 um
+002,vcu_slice,3_place,-0.030,,,0,,,60 um channels; TopMetal1 2.2 um every 37.8 um
+003,vcu_slice,6_final,-0.685,-11.084,0.067,0,0,248433,read registers free
+003,vcu_slice,5_route,,,,2283,10230,,read registers in regions with their gates
+003,vcu_slice,3_place,0.774,0.000,-0.642,,,226339,read registers fixed at their pins
+003,vcu_slice,4_cts,0.669,0.000,0.100,,,243977,read registers fixed at their pins
+003,vcu_slice,5_route,-1.000,-24.129,-0.109,39,0,243977,global route before repair
+003,vcu_slice,6_final,0.071,0.000,0.079,0,0,250915,read registers fixed at their pins; extracted; slow corner with 5% OCV
