@@ -51,13 +51,6 @@ test-check-floorplan: $(SLICE_BUILD)/3_place.odb
 
 slice-ci: slice-check test-check-floorplan test-flow-checks
 
-# pictures
-doc/images/vcu_slice_place.png: $(SLICE_BUILD)/3_place.odb scripts/layout_image.tcl
-	mkdir -p $(@D)
-	DEF=$(SLICE_BUILD)/3_place.def IMAGE=$@ IMAGE_WIDTH=400 $(layout_image) > $(SLICE_BUILD)/logs/image.log 2>&1
-
-.PHONY: images
-images: doc/images/vcu_slice_place.png
 
 # slice views for the top, one corner a session
 SLICE_ABSTRACT_STAGE ?= 6_final
@@ -111,3 +104,20 @@ test-flow-checks: $(SLICE_BUILD)/3_place.odb
 	FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PLACED=$(SLICE_BUILD)/3_place.odb $(pnr) tests/flow_checks.tcl
 
 .PHONY: test-flow-checks
+
+# pictures: the routed slice with its TopMetal1 straps, and the placed top, drawn large and reduced so
+# that the band's cells show
+doc/images/vcu_slice.png: $(SLICE_BUILD)/6_final.odb scripts/layout_image.tcl
+	mkdir -p $(@D)
+	DEF=$(SLICE_BUILD)/6_final.def IMAGE=$(SLICE_BUILD)/reports/6_final.png IMAGE_WIDTH=400 IMAGE_LAYERS=TopMetal1 \
+	  $(layout_image) > $(SLICE_BUILD)/logs/image.log 2>&1
+	convert $(SLICE_BUILD)/reports/6_final.png -colors 32 $@
+
+doc/images/vcu_top.png: $(TOP_BUILD)/3_place.odb scripts/layout_image.tcl
+	mkdir -p $(@D)
+	DEF=$(TOP_BUILD)/3_place.def IMAGE=$(TOP_BUILD)/reports/3_place.png IMAGE_WIDTH=1600 \
+	  EXTRA_LEFS=$(SLICE_VIEWS)/vcu_slice.lef $(layout_image) > $(TOP_BUILD)/logs/image.log 2>&1
+	convert $(TOP_BUILD)/reports/3_place.png -resize 800x -colors 32 $@
+
+.PHONY: images
+images: doc/images/vcu_slice.png doc/images/vcu_top.png

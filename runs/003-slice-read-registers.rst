@@ -82,4 +82,4 @@ This takes no extra area and keeps every register within a few micrometres of it
 Detailed routing ended with no violation, and the check after the fillers found none.
 The worst paths now run from the normalization shift in the step unit to the lane results in both bands (0.07 ns).
 The utilization after routing is 55.0%, three points over the target, since repair added about 7,000 um2 more than the floorplan's allowance of 15%.
-The slow corner alone was timed here; hold is repaired with both corners loaded, and sign-off's corners were not run.
+Setup and hold were read with the slow and fast corners loaded in one session; sign-off times each corner alone, which the closing notes say can read hold differently, and it was not run.

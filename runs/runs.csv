@@ -9,3 +9,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003,vcu_slice,4_cts,0.669,0.000,0.100,,,243977,read registers fixed at their pins
 003,vcu_slice,5_route,-1.000,-24.129,-0.109,39,0,243977,global route before repair
 003,vcu_slice,6_final,0.071,0.000,0.079,0,0,250915,read registers fixed at their pins; extracted; slow corner with 5% OCV
+004,vcu_top,3_place,-1.398,-6.426,0.241,0,,399366,all misses on scan_out ports; worst other path +0.09 ns
