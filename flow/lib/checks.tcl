@@ -18,10 +18,11 @@ proc read_sdc_strict {sdc} {
 }
 
 proc require_constrained_endpoints {} {
-  utl::teeStringBegin
+  utl::redirectStringBegin
   check_setup -verbose -unconstrained_endpoints
-  set log [utl::teeStringEnd]
+  set log [utl::redirectStringEnd]
   if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $log - count] && $count > 0} {
+    puts [join [lrange [split $log "\n"] 0 20] "\n"]
     error "$count unconstrained endpoints"
   }
 }
