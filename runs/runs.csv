@@ -10,3 +10,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003,vcu_slice,5_route,-1.000,-24.129,-0.109,39,0,243977,global route before repair
 003,vcu_slice,6_final,0.071,0.000,0.079,0,0,250915,read registers fixed at their pins; extracted; slow corner with 5% OCV
 004,vcu_top,3_place,-1.398,-6.426,0.241,0,,399366,all misses on scan_out ports; worst other path +0.09 ns
+005,vcu_slice,3_place,0.662,0.000,-0.656,,,225305,growth after scan 24%
+005,vcu_slice,4_cts,0.500,0.000,0.100,,,242798,
+005,vcu_slice,5_route,-0.620,-15.817,-0.053,0,0,242798,global route before repair
+005,vcu_slice,6_final,0.089,0.000,0.088,0,0,251427,utilization 50.9%; extracted
+004,vcu_top,3_place,-1.398,-6.319,0.244,0,,397288,around the slice of run 005; all misses on scan_out ports; worst other path +0.42 ns

@@ -7,8 +7,9 @@ import re
 import sys
 
 UTILIZATION_PCT = 52.0
-# the tree and timing repair still add up to 15% of cell area after placement
-UTILIZATION_TOLERANCE_PCT = 6.0
+UTILIZATION_TOLERANCE_PCT = 2.0
+# before the clock tree, the tree and its repairs still have up to 15% of cell area to add
+GROWTH_AFTER_PLACEMENT = 1.15
 CHAIN_BALANCE_PCT = 5.0
 SCAN_WIRE_PCT = 4.0
 SLICE_CHANNEL_MAX_UM = 30.0
@@ -80,6 +81,7 @@ class Def:
         self.components = {}
         self.pins = {}
         self.nets = {}
+        self.routed = False
         with open(path) as def_file:
             text = def_file.read()
         self.parse(text)
@@ -120,6 +122,7 @@ class Def:
             name = entry.split()[1]
             connections = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
             layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", entry))
+            self.routed = self.routed or bool(layers)
             self.nets[name] = {"connections": connections, "layers": layers}
 
 
@@ -189,8 +192,12 @@ class Checker:
         self.figures["utilization_pct"] = round(utilization, 1)
         self.figures["std_cell_area_um2"] = round(cell_area)
         self.figures["core_um"] = "%.2f x %.2f" % (x1 - x0, y1 - y0)
-        if self.level == "vcu_slice" and abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-            self.fail("utilization", "%.1f%% against %.0f%% +- %.0f" % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT))
+        low = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT
+        high = UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+        if not self.design.routed:
+            low = UTILIZATION_PCT / GROWTH_AFTER_PLACEMENT
+        if self.level == "vcu_slice" and not low <= utilization <= high:
+            self.fail("utilization", "%.1f%%, outside %.1f%% to %.1f%%" % (utilization, low, high))
         target = self.settings.get("utilization_target")
         if self.level == "vcu_slice" and (target is None or abs(float(target) * 100.0 - UTILIZATION_PCT) > 0.01):
             self.fail("utilization", "flow setting utilization_target is %s, not %.2f" % (target, UTILIZATION_PCT / 100.0))

@@ -212,11 +212,6 @@ proc block_scan_out {inst pin} {
   return $net
 }
 
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # elements of a chain: {flop INST}, {block INST IN OUT} and {lockup CLOCK_NET}
 proc stitch_chain {index scan_in scan_out elements} {
   set block [ord::get_db_block]
@@ -238,10 +233,10 @@ proc stitch_chain {index scan_in scan_out elements} {
       }
       block {
         block_scan_in $inst $in $previous
-        set here [iterm_xy [$inst findITerm $in]]
+        set here [iterm_center [$inst findITerm $in]]
         set wire [expr {$wire + abs([lindex $here 0] - [lindex $xy 0]) + abs([lindex $here 1] - [lindex $xy 1])}]
         set previous [block_scan_out $inst $out]
-        set here [iterm_xy [$inst findITerm $out]]
+        set here [iterm_center [$inst findITerm $out]]
         set xy $here
         incr length [dict get $::block_chain_lengths [[$inst getMaster] getName] $in]
       }

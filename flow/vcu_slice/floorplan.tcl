@@ -62,7 +62,7 @@ place_fixed_macro [lindex $srams 1] $sram_x $y1 MX
 place_fixed_macro [lindex $srams 2] $sram_x $y2 R0
 place_fixed_macro [lindex $srams 3] $sram_x $y3 MX
 
-# keep-outs: rows are cut around each SRAM, and a band row wide on its pin edge is blocked
+# keep-outs: rows are cut around each SRAM, and two rows more are blocked along its pin edge
 foreach inst $srams orient {R0 MX R0 MX} {
   set box [$inst getBBox]
   set x0 [expr {[microns [$box xMin]] - $keepout_x}]
@@ -75,6 +75,7 @@ foreach inst $srams orient {R0 MX R0 MX} {
     create_blockage -region [list $x0 $edge $x1 [expr {$edge + $keepout_pins}]]
   }
 }
+
 # the side channels hold no rows, so the grid drops no via stacks across their tracks
 cut_rows -halo_width_x [expr {$core_x1 - $sram_x - $sram_width + $keepout_x}] -halo_width_y $keepout_y
 

@@ -2,7 +2,7 @@ set design vcu_slice
 
 # outline
 set utilization_target 0.52
-set growth_after_scan 0.15
+set growth_after_scan 0.24
 set channel_width 60.0
 set die_margin_x 3.84
 set die_margin_y 3.78
