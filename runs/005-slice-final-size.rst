@@ -1,8 +1,8 @@
 Slice: outline from the measured growth
 =======================================
 
-Run 003 routed the slice at 55.0% utilization, since scan, the clock tree and repair had grown the netlist's 174,658 um2 of cells by 44% against the floorplan's allowance of scan plus 15%.
-Scan added 15.5%, and the clock tree and all repair together 24% on top of that.
+Run 003 routed the slice at 55.0% utilization, since scan, the clock tree and repair had grown the netlist's cells (10,657 cells, 1,949 registers, 177,503 um2) by 41% against the floorplan's allowance of scan plus 15%.
+Scan added 15.9%, and the clock tree and all repair together 22% on top of that.
 The floorplan now allows 24% after scan, which makes the core 904.80 by 1,209.60 um (slice 912.48 by 1,217.16 um) for a planned 52%.
 
 .. list-table::
