@@ -293,6 +293,7 @@ module vcu_coef_pipe #(
   logic [2:0]             lane_victim;
   logic [2:0]             lane_slot;
   logic [31:0]            power_next;
+  logic [31:0]            power_held;
   logic                   select_load;
   logic                   result_load;
   logic [LANES-1:0][31:0] select_next;
@@ -311,7 +312,43 @@ module vcu_coef_pipe #(
       assign select_next[k] = take_result ? result[k] : (take_pending ? pending[k] : read_slots[k]);
     end
 
-    assign power_select = select_next[update_row[2:0]];
+    // P takes a path of its own: the diagonal of each row in flight is kept in a 32-bit register
+    // beside the power unit, and own copies of the take selects drive it, so P reaches the
+    // leading-one search without the 256-bit select tree and the mux across both lane bands
+    logic        take_result_power;
+    logic        take_pending_power;
+    logic [31:0] result_power;
+    logic [31:0] result_power_next;
+    logic [31:0] pending_power;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_result_power  <= 1'b0;
+        take_pending_power <= 1'b0;
+      end else if (stage4) begin
+        take_result_power  <= stage6 && update_op != OP_READ && update_row == fetch_row;
+        take_pending_power <= stage8 && write_op != OP_READ && write_row == fetch_row;
+      end
+    end
+
+    always_comb begin
+      case (update_op)
+        OP_SAMPLE: result_power_next = power_next;
+        OP_SLOT:   result_power_next = update_slot == update_row[2:0] ? slot_value : power_held;
+        default:   result_power_next = cfg_p_init;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (result_load) begin
+        result_power <= result_power_next;
+      end
+      if (pending_load) begin
+        pending_power <= result_power;
+      end
+    end
+
+    assign power_select = take_result_power ? result_power : (take_pending_power ? pending_power : read_slots[update_row[2:0]]);
     assign select_load  = stage5 && (update_op == OP_SAMPLE || update_op == OP_SLOT);
     assign pending_next = result;
   end else begin : g_half
@@ -375,6 +412,7 @@ module vcu_coef_pipe #(
     .energy_scaled (energy_scaled),
     .shift         (cfg_p_shift),
     .fraction      (cfg_p_fraction),
+    .power_held    (power_held),
     .power_next    (power_next)
   );
 

@@ -7,6 +7,7 @@ module vcu_power_unit (
   input  logic [31:0] energy_scaled,
   input  logic [4:0]  shift,
   input  logic [15:0] fraction,
+  output logic [31:0] power_held,
   output logic [31:0] power_next
 );
 
@@ -40,6 +41,7 @@ module vcu_power_unit (
     borrow     <= borrow_next;
   end
 
+  assign power_held = power;
   assign power_next = power + energy_scaled - power_high - {31'd0, borrow};
 
 endmodule
