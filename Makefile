@@ -110,6 +110,11 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 	$(SIGNOFF) run signoff/vcu_top.toml --early $(TOP_EARLY) --out $(BUILD)/vcu_top/early
 
 # unit bench of the March C- engine against sound and faulty memories
+# the tests that continuous integration runs
+.PHONY: test
+test:
+	scripts/run_tests.sh
+
 .PHONY: march-unit
 march-unit:
 	$(UNIT_SIM) vcu_march_engine_tb tests/unit/vcu_march_engine_tb.sv tests/unit/vcu_faulty_sram.sv rtl/vcu_march_engine.sv
