@@ -15,3 +15,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 005,vcu_slice,5_route,-0.620,-15.817,-0.053,0,0,242798,global route before repair
 005,vcu_slice,6_final,0.089,0.000,0.088,0,0,251427,utilization 50.9%; extracted
 004,vcu_top,3_place,-1.398,-6.319,0.244,0,,397288,around the slice of run 005; all misses on scan_out ports; worst other path +0.42 ns
+007,vcu_slice,3_place,0.677,0.000,-0.628,,,234281,port buffers; estimates at sign-off's RC per corner
+007,vcu_slice,4_cts,0.467,0.000,0.100,,,249319,
+007,vcu_slice,5_route,0.137,0.000,-0.055,0,0,249319,global route before repair
+007,vcu_slice,6_final,0.694,0.000,0.094,0,0,251587,utilization 52.0%; sign-off layout and timing pass: setup 0.285 ns hold 0.055 ns

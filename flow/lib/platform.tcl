@@ -44,8 +44,29 @@ proc block_libs {corner} {
   return {}
 }
 
-proc set_platform_rc {} {
+# sign-off reads the slow corner with 12% more wire capacitance and the fast one with 12% less,
+# so the estimates do too
+set ::rc_scale [dict create slow 1.12 fast 0.88 typ 1.0]
+
+proc set_platform_rc {{corners {slow}}} {
   source $::platform/setRC.tcl
+  set channel [open $::platform/setRC.tcl r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach corner $corners {
+    set options {}
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    set scale [dict get $::rc_scale $corner]
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line - layer resistance capacitance]} {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$options
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line - kind resistance capacitance]} {
+        set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$options
+      }
+    }
+  }
 }
 
 # clock gates and lockup latches are placed by the netlist and the scan script only
@@ -66,7 +87,7 @@ proc load_stage {odb {corners {slow}}} {
   read_platform $corners
   read_db $odb
   read_sdc_strict $::env(SDC)
-  set_platform_rc
+  set_platform_rc $corners
   set_platform_dont_use
 }
 

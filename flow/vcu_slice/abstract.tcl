@@ -13,7 +13,7 @@ if {$tree_built} {
   set ::clock_tree_built 1
 }
 read_sdc_strict $::env(VIEWS_SDC)
-set_platform_rc
+set_platform_rc [list $corner]
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -29,7 +29,10 @@ write_stage 5_route
 
 # extracted timing, repaired where it misses, then the fillers
 set_extraction_rules_file $::rcx_rules
-repair_routed_timing -extract_args [list -ext_model_file $::rcx_rules] -hold_margin $routed_hold_margin
+# the extraction rules are nominal, and sign-off reads the slow corner's wires 12% heavier, which cost
+# up to 0.63 ns on long nets with small drivers
+repair_routed_timing -extract_args [list -ext_model_file $::rcx_rules] -setup_margin $routed_setup_margin \
+  -hold_margin $routed_hold_margin
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -2,7 +2,7 @@ set design vcu_slice
 
 # outline
 set utilization_target 0.52
-set growth_after_scan 0.24
+set growth_after_scan 0.17
 set channel_width 60.0
 set die_margin_x 3.84
 set die_margin_y 3.78
@@ -57,6 +57,7 @@ set clock_max_skew 0.15
 # repair: hold into the SRAMs needs a margin
 set hold_margin 0.1
 set routed_hold_margin 0.05
+set routed_setup_margin 0.65
 
 # routing
 set layer_adjustments {}

@@ -27,6 +27,8 @@ for {set j 0} {$j < $scan_chain_count} {incr j} {
 stitch_chains $chains $::env(BUILD)/reports/3_scan_chains.txt
 global_connect
 
+# a buffer at every port, the scan ports too
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
