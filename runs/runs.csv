@@ -19,3 +19,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 007,vcu_slice,4_cts,0.467,0.000,0.100,,,249319,
 007,vcu_slice,5_route,0.137,0.000,-0.055,0,0,249319,global route before repair
 007,vcu_slice,6_final,0.694,0.000,0.094,0,0,251587,utilization 52.0%; sign-off layout and timing pass: setup 0.285 ns hold 0.055 ns
+004,vcu_top,3_place,-1.803,-9.000,0.244,0,,399522,around the slice of run 007; all misses on scan_out ports; worst other path +0.54 ns
