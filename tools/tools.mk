@@ -31,3 +31,7 @@ prove_layout_equal = python3 tools/eqcheck_job.py --top $(1) --rtl $(2) --def $(
 	$(foreach module,$(7),--blackbox $(module)) $(foreach lef,$(8),--lef $(lef)) \
 	$(foreach box,$(9),--tie-box-input $(box)) > $(5).log 2>&1 || \
 	{ tail -5 $(5).log; exit 1; }
+
+# place and route, one script a run, threads pinned so that runs repeat exactly
+PNR_THREADS ?= 8
+PNR_RUN = $(PNR) -exit -threads $(PNR_THREADS)
