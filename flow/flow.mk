@@ -1,8 +1,7 @@
 FLOW_DIR := flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-PNR_THREADS ?= 8
 LIB_TCL := $(wildcard $(FLOW_DIR)/lib/*.tcl)
-pnr = $(PNR) -exit -threads $(PNR_THREADS)
+pnr = $(PNR_RUN)
 layout_image = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads 4 scripts/layout_image.tcl
 
 # slice
