@@ -12,23 +12,43 @@ SLICE_SETUP := $(FLOW_DIR)/vcu_slice/setup.tcl $(LIB_TCL)
 slice_env = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(SLICE_BUILD) \
   NETLIST=$(SLICE_BUILD)/1_synth.v SDC=$(SLICE_SDC)
 
+# A stage reruns when the content of its inputs changes, never on dates alone: its stamp
+# holds the sha256 of the inputs and is rewritten only when that sum changes.
+SLICE_STAMPS := $(SLICE_BUILD)/stamps
+SLICE_SDC_FILES := $(SLICE_SDC) constraints/vcu_slice/common.sdc
+
 $(SLICE_BUILD)/1_synth.v: $(SLICE_NETLIST)
 	mkdir -p $(@D)/logs $(@D)/reports
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/1_synth.v $(SLICE_SDC) $(FLOW_DIR)/vcu_slice/floorplan.tcl $(SLICE_SETUP)
+$(SLICE_STAMPS)/2_1_floorplan.sha: $(SLICE_BUILD)/1_synth.v FORCE
+	$(call content_stamp,$(SLICE_BUILD)/1_synth.v $(SLICE_SDC_FILES) $(FLOW_DIR)/vcu_slice/floorplan.tcl $(SLICE_SETUP),floorplan)
+
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_STAMPS)/2_1_floorplan.sha
 	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/floorplan.tcl > $(SLICE_BUILD)/logs/2_1_floorplan.log 2>&1
 
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_1_floorplan.odb $(FLOW_DIR)/vcu_slice/pdn.tcl $(SLICE_SETUP)
+$(SLICE_STAMPS)/2_floorplan.sha: $(SLICE_BUILD)/2_1_floorplan.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/2_1_floorplan.odb $(FLOW_DIR)/vcu_slice/pdn.tcl $(SLICE_SETUP),pdn)
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_STAMPS)/2_floorplan.sha
 	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/pdn.tcl > $(SLICE_BUILD)/logs/2_2_pdn.log 2>&1
 
-$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_floorplan.odb $(FLOW_DIR)/vcu_slice/place.tcl $(SLICE_SETUP)
+$(SLICE_STAMPS)/3_place.sha: $(SLICE_BUILD)/2_floorplan.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_SDC_FILES) $(FLOW_DIR)/vcu_slice/place.tcl $(SLICE_SETUP),place)
+
+$(SLICE_BUILD)/3_place.odb: $(SLICE_STAMPS)/3_place.sha
 	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/place.tcl > $(SLICE_BUILD)/logs/3_place.log 2>&1
 
-$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/3_place.odb $(FLOW_DIR)/vcu_slice/clock.tcl $(SLICE_SETUP)
+$(SLICE_STAMPS)/4_cts.sha: $(SLICE_BUILD)/3_place.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/3_place.odb $(SLICE_SDC_FILES) $(FLOW_DIR)/vcu_slice/clock.tcl $(SLICE_SETUP),cts)
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_STAMPS)/4_cts.sha
 	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/clock.tcl > $(SLICE_BUILD)/logs/4_cts.log 2>&1
 
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/4_cts.odb $(FLOW_DIR)/vcu_slice/route.tcl $(SLICE_SETUP)
+$(SLICE_STAMPS)/6_final.sha: $(SLICE_BUILD)/4_cts.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC_FILES) $(FLOW_DIR)/vcu_slice/route.tcl $(SLICE_SETUP),route)
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/6_final.sha
 	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/route.tcl > $(SLICE_BUILD)/logs/5_route.log 2>&1
 
 $(SLICE_BUILD)/reports/3_place_check.txt: $(SLICE_BUILD)/3_place.odb scripts/check_floorplan.py
@@ -55,7 +75,10 @@ slice-ci: slice-check test-check-floorplan test-flow-checks
 SLICE_ABSTRACT_STAGE ?= 6_final
 SLICE_VIEWS_SDC ?= constraints/vcu_slice/views.sdc
 SLICE_VIEWS := $(SLICE_BUILD)/abstract
-$(SLICE_VIEWS)/vcu_slice_%.lib: $(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb $(FLOW_DIR)/vcu_slice/abstract.tcl $(SLICE_VIEWS_SDC)
+$(SLICE_STAMPS)/views_%.sha: $(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb $(FLOW_DIR)/vcu_slice/abstract.tcl $(SLICE_VIEWS_SDC) $(SLICE_SETUP),views $* $(SLICE_ABSTRACT_STAGE))
+
+$(SLICE_VIEWS)/vcu_slice_%.lib: $(SLICE_STAMPS)/views_%.sha
 	$(slice_env) CORNER=$* ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) VIEWS_SDC=$(SLICE_VIEWS_SDC) \
 	  $(pnr) $(FLOW_DIR)/vcu_slice/abstract.tcl > $(SLICE_BUILD)/logs/abstract_$*.log 2>&1
 
