@@ -17,6 +17,7 @@ SLICE_CHANNEL_MAX_UM = 30.0
 TARGETS = {
     "vcu_slice": {
         "chains": 4,
+        "chain_end": "lockup",
         "keepout_um": (1.9, 3.7),
         "pin_edge_keepout_um": 7.5,
         "signal_layers": ("Metal2", "Metal5"),
@@ -25,6 +26,7 @@ TARGETS = {
     },
     "vcu_top": {
         "chains": 8,
+        "chain_end": "flop",
         "keepout_um": (0.0, 0.0),
         "pin_edge_keepout_um": 0.0,
         "signal_layers": ("Metal2", "TopMetal2"),
@@ -46,6 +48,7 @@ LOCKUP = "sg13g2_dllrq_1"
 SCAN_FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
 SYNC_FIRST_STAGE = "*stage1*"
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
 
@@ -436,8 +439,7 @@ class Checker:
             if problem:
                 self.fail("chains", "chain %d: %s" % (index, problem))
                 continue
-            if last is None or self.design.components[last]["master"] not in (LOCKUP, "vcu_slice"):
-                self.fail("chains", "chain %d does not end in a lockup latch" % index)
+            self.check_chain_end(index, last)
             lengths.append(flops)
             scan_wire += wire
         self.figures["chain_lengths"] = " ".join(str(length) for length in lengths)
@@ -456,6 +458,23 @@ class Checker:
             if share > SCAN_WIRE_PCT:
                 self.fail("scan wire", "%.1f%% of signal wire, over %.0f%%" % (share, SCAN_WIRE_PCT))
         return lengths
+
+    def check_chain_end(self, index, last):
+        master = self.design.components[last]["master"] if last else None
+        if self.targets["chain_end"] == "lockup":
+            if master not in (LOCKUP, "vcu_slice"):
+                self.fail("chains", "chain %d does not end in a lockup latch" % index)
+            return
+        # a top chain ends on a flop of its own with a reset, so that scan_out is known from reset on
+        if master not in SCAN_FLOPS:
+            self.fail("chains", "chain %d ends on %s, not on a scan flop of the top" % (index, last))
+        elif fnmatch.fnmatchcase(last, SYNC_FIRST_STAGE):
+            self.fail("chains", "chain %d ends on the synchronizer stage %s" % (index, last))
+        else:
+            reset = self.inst_pins.get((last, "RESET_B"))
+            drivers = self.design.nets[reset]["connections"] if reset else []
+            if any(TIE.match(self.design.components[inst]["master"]) for inst, _ in drivers if inst in self.design.components):
+                self.fail("chains", "chain %d ends on %s, which has no reset" % (index, last))
 
     def check_chain_ends(self):
         for (inst, pin), net in self.inst_pins.items():

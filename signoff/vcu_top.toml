@@ -36,14 +36,14 @@ uncertainty_ns = [0.05, 0.25]
 
 # power: the update pass of the workload, fed only at the ten taps from the chip's grid
 # (north VDD at 1/6, 1/2 and 5/6 of the width and VSS at 1/3 and 2/3, south the reverse)
-# on the outermost TopMetal2 straps of the 3938.88 um wide outline
+# on the outermost TopMetal2 straps of the 3,779.52 um wide outline
 [power]
 from_ns = "update_start_ns"
 to_ns = "update_end_ns"
-sources.VDD = [["TopMetal2", 656.48, 1942.68], ["TopMetal2", 1969.44, 1942.68], ["TopMetal2", 3282.40, 1942.68],
-               ["TopMetal2", 1312.96, 42.68], ["TopMetal2", 2625.92, 42.68]]
-sources.VSS = [["TopMetal2", 1312.96, 1892.68], ["TopMetal2", 2625.92, 1892.68],
-               ["TopMetal2", 656.48, 92.68], ["TopMetal2", 1969.44, 92.68], ["TopMetal2", 3282.40, 92.68]]
+sources.VDD = [["TopMetal2", 629.92, 1842.68], ["TopMetal2", 1889.76, 1842.68], ["TopMetal2", 3149.60, 1842.68],
+               ["TopMetal2", 1259.84, 42.68], ["TopMetal2", 2519.68, 42.68]]
+sources.VSS = [["TopMetal2", 1259.84, 1792.68], ["TopMetal2", 2519.68, 1792.68],
+               ["TopMetal2", 629.92, 92.68], ["TopMetal2", 1889.76, 92.68], ["TopMetal2", 3149.60, 92.68]]
 
 # macros
 [[macro]]

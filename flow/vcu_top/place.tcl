@@ -2,6 +2,7 @@ foreach file [glob $::env(FLOW_DIR)/lib/*.tcl] {
   source $file
 }
 source $::env(FLOW_DIR)/vcu_top/setup.tcl
+source $::env(FLOW_DIR)/vcu_top/scan.tcl
 
 load_stage $::env(BUILD)/2_floorplan.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -10,18 +11,14 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 remove_buffers
 global_placement -timing_driven -density $place_density
 
-# chain j: the top's flops in the j-th eighth by x, then chains 2(j mod 2) and 2(j mod 2)+1 of slice j div 2
+# chain j: a loop through the j-th stripe of the top's flops by height, with chains 2(j mod 2)
+# and 2(j mod 2)+1 of slice j div 2 on its way back
 read_block_chains $slice_master $::env(SLICE_CHAINS) $slice_chains
 set slices [instances_of $slice_master]
-set groups [top_chain_groups [scan_flops $scan_exclude] $scan_chain_count $scan_strip clk]
+set stripes [stripes_by_height [scan_flops $scan_exclude] $scan_chain_count]
 set chains {}
 for {set j 0} {$j < $scan_chain_count} {incr j} {
-  set slice [lindex $slices [expr {$j / 2}]]
-  set first [expr {2 * ($j % 2)}]
-  set elements [lindex $groups $j]
-  foreach chain [list $first [expr {$first + 1}]] {
-    lappend elements [list block $slice "scan_in\[$chain\]" "scan_out\[$chain\]"]
-  }
+  set elements [top_chain [lindex $stripes $j] $scan_strip clk [lindex $slices [expr {$j / 2}]] [expr {2 * ($j % 2)}] $sync_first_stages]
   lappend chains [list "scan_in\[$j\]" "scan_out\[$j\]" $elements]
 }
 stitch_chains $chains $::env(BUILD)/reports/3_scan_chains.txt

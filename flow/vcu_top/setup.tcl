@@ -20,12 +20,13 @@ set north_pins {clk rst_n}
 set east_pins {m_axis_*}
 set west_pins {apb_* jtag_* scan_*}
 set stream_pins {err_valid err_ready err_data}
+set unread_inputs {apb_paddr[0] apb_paddr[1]}
 set vertical_pin_layer Metal4
 set horizontal_pin_layer Metal3
 
-# routing
+# routing: TopMetal2 crosses the slices, whose views block every layer below it
 set min_signal_layer Metal2
-set max_signal_layer Metal5
+set max_signal_layer TopMetal2
 
 # scan: the TAP and its registers stay off the chains
 set scan_enable scan_en
@@ -49,3 +50,16 @@ set top_strap_offset 20.0
 set tap_length 10.0
 set channel_strap_width 8.0
 set channel_strap_spacing 4.0
+
+# clock tree: the kit's fanout limit of 8 binds the leaves too; the slices' clock pins are
+# balanced against the top's flops by the insertion delay of their timing views
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set hold_margin 0.05
+
+# routing and repair on extracted wires, with the slices' margin for sign-off's heavier slow-corner wires
+set layer_adjustments {}
+set routed_setup_margin 0.65
+set routed_hold_margin 0.05
+set antenna_master sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
