@@ -6,8 +6,6 @@ It contains four copies of the hardened slice ``vcu_slice`` and the 16 SRAMs wit
 The block sits between the DSP's error streams, the adjacent precoder, the chip's APB and the chip's TAP and test controller.
 Its ports and registers are given in the interface manual, and its floorplan, power grid and sizes in the specification.
 
-Until the first layout, the outline and every size in this note are the specification's estimates.
-
 Hand-off
 --------
 
@@ -48,7 +46,7 @@ The views are built as follows:
 Outline and pins
 ----------------
 
-The block is a rectangle of about 3,750 by 1,850 um.
+The block is a rectangle of 3,779.52 by 1,890.00 um.
 It uses every routing layer up to TopMetal2, so the chip routes no wire across it.
 
 .. list-table::
@@ -65,10 +63,10 @@ It uses every routing layer up to TopMetal2, so the chip routes no wire across i
      - at the centre
    * - east
      - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
-     - within the top 270 um
+     - within the north band, 638.82 um high
    * - west
      - APB, JTAG and scan ports
-     - within the top 270 um
+     - within the north band, 638.82 um high
    * - north and south
      - VDD and VSS taps
      - under Power

@@ -385,7 +385,7 @@ Samples enter from the north, flow south into each slice, and come back north as
 Slice
 ~~~~~
 
-A slice is portrait, about 905 um wide and 1,540 um high, with its four SRAMs in one column at its centre.
+A slice is portrait, 912.48 um wide and 1,205.82 um high, with its four SRAMs in one column at its centre.
 Each SRAM is 784.48 by 191.34 um, and in orientation R0 all its signal pins lie on Metal2 along its south edge.
 From north to south the slice holds:
 
@@ -501,7 +501,7 @@ Top
 ~~~
 
 The slices stand side by side, ``u_slice0`` at the west to ``u_slice3`` at the east, with plain channels of 30 um between them that hold no cells.
-The band along the north edge, about 270 um high, holds the top's logic and the flush FIFO.
+The band along the north edge, 638.82 um high, holds the top's logic and the flush FIFO.
 Each stream's input stage stands above its own slice, next to the stream's pins.
 The flush merge takes each slice's half rows at the slice's column and passes them east to the FIFO and the output register beside the precoder pins.
 The register file, the APB bridge, the TAP and the BIST controller lie at the west end of the band, beside their pins.
@@ -548,13 +548,13 @@ These ten taps are the top's only supply sources in the drop analysis.
      - VDD
      - VSS
    * - north
-     - 1/6, 1/2 and 5/6 (625, 1,875 and 3,125 um)
-     - 1/3 and 2/3 (1,250 and 2,500 um)
+     - 1/6, 1/2 and 5/6 (629.92, 1,889.76 and 3,149.60 um)
+     - 1/3 and 2/3 (1,259.84 and 2,519.68 um)
    * - south
-     - 1/3 and 2/3 (1,250 and 2,500 um)
-     - 1/6, 1/2 and 5/6 (625, 1,875 and 3,125 um)
+     - 1/3 and 2/3 (1,259.84 and 2,519.68 um)
+     - 1/6, 1/2 and 5/6 (629.92, 1,889.76 and 3,149.60 um)
 
-The positions in um are for the estimated width of 3,750 um.
+The positions in um are for the width of 3,779.52 um, on the outermost TopMetal2 straps.
 Each rail thus has taps on both edges, and the two nets alternate along each edge.
 
 The static drop limit is 2% per rail at 1.25 times the power of the sustained update pass.
@@ -566,67 +566,74 @@ The top's share is the larger because its straps carry the current of all four s
 Sizes and margins
 -----------------
 
-Until the first synthesis the sizes rest on the estimated size of 15,000 cells a slice and 12,000 in the top, with about 27 um2 a cell once the clock tree and repair buffers are in.
-Every figure below that follows from these is an estimate, to be replaced by the measured one, and the outline is fixed at RTL freeze.
+The plan estimated 15,000 cells a slice and 12,000 in the top.
+At the first synthesis the slice came to 10,653 cells with eight lanes, the most that the parameter allows, so the planned slice size is corrected to the measured one and nothing was added or cut to reach the estimate.
+``LANES`` stays at 8: four lanes saved only 275 cells.
+After the forwarding path of P was split off, the slice synthesizes to 11,157 cells (10,348 of logic, 2,015 registers), and the top to 12,399 of its own.
+Scan, the clock tree, repair and port buffers then grow the slice's cell area by 17% from the netlist, and the outline is sized for that.
 
 Slice utilization is the standard-cell area over the core area less the macros.
-Sign-off's own utilization figure counts the macros as well, so the same slice reads about 72% there.
+Sign-off's own utilization figure counts the macros as well, so the same slice reads 94% there.
 
-.. list-table:: Slice
+.. list-table:: Slice, measured on the routed slice of run 007
    :header-rows: 1
 
    * - figure
      - value
      - derivation
+   * - cells, synthesized and placed
+     - 11,157 and 14,615
+     - scan, tree, repair and port buffers add the rest
    * - standard-cell area
-     - 410,000 um2, estimate
-     - 15,000 cells at about 27 um2
-   * - free area
-     - 788,500 um2, estimate
-     - 410,000 um2 at 52% utilization
+     - 251,587 um2
+     - routed
    * - SRAM area
      - 600,410 um2
      - 4 x 784.48 x 191.34 um
-   * - width
-     - 905 um
-     - SRAM width and two 60 um channels
-   * - height
-     - 1,540 um, estimate
-     - (788,500 + 600,410) um2 / 905 um = 1,535 um, rounded up to whole rows
-   * - control strip and bands
-     - about 230 um, and about 265 um for each band, estimate
-     - the 760 um of height outside the SRAM column, shared 30%, 35% and 35% by cell area
+   * - core
+     - 904.80 x 1,198.26 um
+     - SRAM width and two 60 um channels, and the height that gives 52% with the measured growth
+   * - die
+     - 912.48 x 1,205.82 um, 1,100,287 um2
+     - the core and its margins, on the row grid
+   * - utilization
+     - 52.0%
+     - the project's check on the routed slice
    * - pins
-     - 269 on the 905 um north edge
+     - 269 on the north edge
      - the slice's ports
 
-.. list-table:: Top
+.. list-table:: Top, measured at placement (run 004)
    :header-rows: 1
 
    * - figure
      - value
      - derivation
    * - width
-     - 3,750 um, estimate
-     - four slices, three 30 um channels and two 20 um edge margins
+     - 3,779.52 um
+     - four slices, three 29.76 um channels and two 20.16 um edge margins
    * - height
-     - 1,850 um, estimate
-     - slice, north band of about 270 um and two 20 um edge margins
-   * - aspect
-     - 2.03
-     - within the requirement of about 2:1
-   * - top's standard-cell area
-     - 328,000 um2, estimate
-     - 12,000 cells at about 27 um2
-   * - north band utilization
-     - 33%, estimate
-     - 328,000 um2 over 3,710 by 270 um
-   * - cells in all
-     - 72,000, estimate
-     - four slices and the top
+     - 1,890.00 um
+     - half the width, for the 2:1 outline
+   * - die area
+     - 7,143,293 um2
+     - width times height
+   * - north band
+     - 638.82 um high
+     - what the outline leaves above the slices
+   * - top's own cells
+     - 12,399 synthesized, 15,619 placed
+     - placement adds buffers, scan and repair
+   * - band utilization
+     - 16%
+     - the top's cell area over the band
+   * - cells in all, as placed
+     - about 74,000
+     - four slices of 14,615 and the top's 15,619
 
+The outline was fixed at RTL freeze from the slice's measured utilization and the 2:1 ratio.
 The band's height is what the 2:1 outline leaves above the slices.
-The top's cells fill about a third of it, which leaves room for the error streams' wires down to the slices and for the flush merge along it.
+The top's cells fill a sixth of it, which leaves room for the error streams' wires down to the slices and for the flush merge along it.
 
 The latency from the handshake at the top's pins to the row write is 9 cycles, or 10 when a word waits for the phase, against the limit of 10 (Slice pipeline).
 The top takes cycles 0 to 2 (the input register at the pins, the band lookup into the transport register, and the boundary), and the slice takes cycles 3 to 9.
@@ -643,8 +650,8 @@ Every register added between the read and the write puts one more row in flight,
      - 9 cycles, 10 after a phase wait
      - 10 cycles
    * - side channel beside SRAM0
-     - 62% of tracks, estimate
-     - about 70%
+     - 62% of tracks by the budget above; about 391 signals measured on the placed slice, 78% (run 003)
+     - about 70%; the routed slice is clean, with no cell rows in the channels
    * - SRAM output to read register
      - 1.68 ns for wire and setup
      - 8.333 ns period, less 6.4 ns clock-to-output and 0.25 ns uncertainty
