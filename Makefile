@@ -110,6 +110,11 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 	$(SIGNOFF) run signoff/vcu_top.toml --early $(TOP_EARLY) --out $(BUILD)/vcu_top/early
 
 # unit bench of the March C- engine against sound and faulty memories
+# every level from a clean checkout to GDS, with the sign-off command and the project's checks
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh
+
 # the tests that continuous integration runs
 .PHONY: test
 test:
