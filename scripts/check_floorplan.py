@@ -48,6 +48,8 @@ LOCKUP = "sg13g2_dllrq_1"
 SCAN_FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
 SYNC_FIRST_STAGE = "*stage1*"
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+# the gate that holds a slice's scan input at 0 outside shift
+SCAN_GATE = "sg13g2_and2_1"
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
@@ -357,7 +359,7 @@ class Checker:
         return component["location"][:2]
 
     def follow(self, net, found):
-        """Search from a net through buffers and inverters, which repair may put in or share."""
+        """Search from a net through buffers and inverters, which repair may put in or share, and scan input gates."""
         queue = [(net, 0)]
         seen = set()
         while queue:
@@ -372,8 +374,8 @@ class Checker:
                 if inst == "PIN" or pin != "A":
                     continue
                 master = self.design.components[inst]["master"]
-                if BUFFER.match(master) or INVERTER.match(master):
-                    output = self.inst_pins.get((inst, "X" if BUFFER.match(master) else "Y"))
+                if BUFFER.match(master) or INVERTER.match(master) or master == SCAN_GATE:
+                    output = self.inst_pins.get((inst, "Y" if INVERTER.match(master) else "X"))
                     if output:
                         queue.append((output, parity ^ (1 if INVERTER.match(master) else 0)))
         return None, 0

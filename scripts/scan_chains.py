@@ -8,6 +8,8 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
 LOCKUP = re.compile(r"sg13g2_dllrq_")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+# the gate that holds a slice's scan input at 0 outside shift
+SCAN_GATE = "sg13g2_and2_1"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#]")
 
 
@@ -163,7 +165,7 @@ class Design:
         return None, None
 
     def follow(self, net, end_port):
-        """Chain elements behind a net, through buffers and inverters."""
+        """Chain elements behind a net, through buffers, inverters and scan input gates."""
         found = []
         queue = [(net, 0)]
         seen = set()
@@ -181,8 +183,8 @@ class Design:
                 kind, after = self.step(master, inst, pin)
                 if kind:
                     found.append((kind, master, inst, (pin, after), parity))
-                elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
-                    output = self.outputs.get((inst, "X" if BUFFER.match(master) else "Y"))
+                elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master) or master == SCAN_GATE):
+                    output = self.outputs.get((inst, "Y" if INVERTER.match(master) else "X"))
                     if output:
                         queue.append((output, parity ^ (1 if INVERTER.match(master) else 0)))
         return found

@@ -9,6 +9,8 @@ SCAN_WIRE_PCT = 4.0
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
 LOCKUP = re.compile(r"sg13g2_dllrq_")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
+# the gate that holds a slice's scan input at 0 outside shift
+SCAN_GATE = "sg13g2_and2_1"
 
 
 def read_lef(paths):
@@ -164,8 +166,8 @@ def main():
     scan = {name for name, net in nets.items() if any(scan_input(inst, pin) for inst, pin in net["connections"])}
 
     def scan_load(inst, pin):
-        return scan_input(inst, pin) or (inst != "PIN" and pin == "A" and BUFFER.match(components[inst]["master"])
-                                         and drivers.get((inst, "X")) in scan)
+        return scan_input(inst, pin) or (inst != "PIN" and pin == "A" and (BUFFER.match(components[inst]["master"])
+                                         or components[inst]["master"] == SCAN_GATE) and drivers.get((inst, "X")) in scan)
 
     while True:
         feeding = {name for name, net in nets.items() if name not in scan

@@ -54,14 +54,15 @@ model = ["tests/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "$PDK_ROOT/ihp-sg13g
 name = "vcu_slice"
 lef = "$slice_views/vcu_slice.lef"
 gds = "build/vcu_slice/6_final.gds"
+report = "build/signoff/slice_full3/report.json"
 lib = { slow = "$slice_views/vcu_slice_slow.lib", typical = "$slice_views/vcu_slice_typ.lib", fast = "$slice_views/vcu_slice_fast.lib" }
 
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, chains and lockup latches are added by the layout flow, which also joins the slices' chains"
+reason = "scan flip-flops, chains and lockup latches are added by the layout flow, which also joins the slices' chains behind gates that hold their scan inputs at 0, as the RTL ties them, outside shift"
 
 [[allow]]
 what = "latch"

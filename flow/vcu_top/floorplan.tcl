@@ -80,7 +80,17 @@ lappend placed {*}$names
 set names [ports_matching $ports $east_pins]
 set_io_pin_constraint -pin_names $names -region right:[expr {$band_y0 + 10.0}]-[expr {$die_height - 10.0}]
 lappend placed {*}$names
-set names [ports_matching $ports $west_pins]
+
+# Chain j runs through the j-th eighth of the band's flops from the south, so its two ports
+# stand at that height on the west edge.
+set band_step [expr {($die_height - 20.0 - $band_y0) / $scan_chain_count}]
+for {set j 0} {$j < $scan_chain_count} {incr j} {
+  set names [list "scan_in\[$j\]" "scan_out\[$j\]"]
+  set y0 [expr {$band_y0 + 10.0 + $j * $band_step}]
+  set_io_pin_constraint -pin_names $names -region left:$y0-[expr {$y0 + $band_step}]
+  lappend placed {*}$names
+}
+set names [lmap port [ports_matching $ports $west_pins] {expr {$port in $placed ? [continue] : $port}}]
 set_io_pin_constraint -pin_names $names -region left:[expr {$band_y0 + 10.0}]-[expr {$die_height - 10.0}]
 lappend placed {*}$names
 set rest [lmap port $ports {expr {$port in $placed ? [continue] : $port}}]

@@ -18,10 +18,11 @@ set slices [instances_of $slice_master]
 set stripes [stripes_by_height [scan_flops $scan_exclude] $scan_chain_count]
 set chains {}
 for {set j 0} {$j < $scan_chain_count} {incr j} {
-  set elements [top_chain [lindex $stripes $j] $scan_strip clk [lindex $slices [expr {$j / 2}]] [expr {2 * ($j % 2)}] $sync_first_stages]
+  set elements [top_chain [lindex $stripes $j] $scan_strip $scan_window clk [lindex $slices [expr {$j / 2}]] [expr {2 * ($j % 2)}] $sync_first_stages]
   lappend chains [list "scan_in\[$j\]" "scan_out\[$j\]" $elements]
 }
 stitch_chains $chains $::env(BUILD)/reports/3_scan_chains.txt
+gate_block_scan_inputs $slices $slice_chains $scan_enable $scan_gate_master
 global_connect
 
 # a buffer at every port, the scan ports too

@@ -78,17 +78,67 @@ proc move_end_flop {flops root sync_patterns} {
   error "no flop with a reset on $root near the end of a chain"
 }
 
-# elements of a top chain: its stripe's loop with the slice's two chains on the way back, and the
-# flops of other clock branches in one stretch between lockup latches
-proc top_chain {stripe width root slice first_chain sync_patterns} {
+# Shorter order by reversing stretches of up to a window's length, the ends kept: 2-opt on
+# Manhattan distance between the flops' places, repeated while it gains.
+proc shorten_path {flops window} {
+  set xs [lmap inst $flops {inst_x $inst}]
+  set ys [lmap inst $flops {inst_y $inst}]
+  set count [llength $flops]
+  set gained 1
+  while {$gained} {
+    set gained 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      set ax [lindex $xs $i]
+      set ay [lindex $ys $i]
+      set bx [lindex $xs $i+1]
+      set by [lindex $ys $i+1]
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      set last [expr {min($count - 2, $i + $window)}]
+      for {set k [expr {$i + 2}]} {$k <= $last} {incr k} {
+        set cx [lindex $xs $k]
+        set cy [lindex $ys $k]
+        set dx [lindex $xs $k+1]
+        set dy [lindex $ys $k+1]
+        if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy) < $ab + abs($cx - $dx) + abs($cy - $dy)} {
+          set flops [lreplace $flops $i+1 $k {*}[lreverse [lrange $flops $i+1 $k]]]
+          set xs [lreplace $xs $i+1 $k {*}[lreverse [lrange $xs $i+1 $k]]]
+          set ys [lreplace $ys $i+1 $k {*}[lreverse [lrange $ys $i+1 $k]]]
+          set bx [lindex $xs $i+1]
+          set by [lindex $ys $i+1]
+          set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+          set gained 1
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# the place in a path where a detour to a block's pins costs least
+proc cheapest_splice {flops x y} {
+  set best 1
+  set best_cost ""
+  for {set k 1} {$k < [llength $flops]} {incr k} {
+    lassign [[lindex $flops $k-1] getLocation] ax ay
+    lassign [[lindex $flops $k] getLocation] bx by
+    set cost [expr {abs($ax - $x) + abs($ay - $y) + abs($bx - $x) + abs($by - $y) - abs($ax - $bx) - abs($ay - $by)}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $k
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# elements of a top chain: its stripe's loop, shortened, with the slice's two chains where they
+# cost least, and the flops of other clock branches in one stretch between lockup latches
+proc top_chain {stripe width window root slice first_chain sync_patterns} {
   lassign [stripe_loop $stripe $width] out back
   set back [move_end_flop $back $root $sync_patterns]
-  set pin_x [lindex [iterm_center [$slice findITerm "scan_in\[$first_chain\]"]] 0]
-  set splice 0
-  while {$splice < [llength $back] - 1 && [inst_x [lindex $back $splice]] > $pin_x} {
-    incr splice
-  }
-  set order [concat $out [lrange $back 0 [expr {$splice - 1}]] [list slice] [lrange $back $splice end]]
+  set path [shorten_path [concat $out $back] $window]
+  set pins [iterm_center [$slice findITerm "scan_in\[$first_chain\]"]]
+  set splice [cheapest_splice $path {*}$pins]
+  set order [concat [lrange $path 0 [expr {$splice - 1}]] [list slice] [lrange $path $splice end]]
 
   set others [lmap inst $order {expr {$inst ne "slice" && [clock_root $inst] ne $root ? $inst : [continue]}}]
   if {[llength $others] > 0} {
@@ -115,4 +165,29 @@ proc top_chain {stripe width root slice first_chain sync_patterns} {
     set previous $inst
   }
   return $elements
+}
+
+# The RTL ties each slice's scan inputs to 0. An AND with scan_en at each slice pin keeps them
+# at 0 outside shift, so that the slices see the same inputs as in the RTL in every other mode.
+proc gate_block_scan_inputs {blocks count enable master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set enable_net [port_net $enable]
+  foreach inst $blocks {
+    for {set k 0} {$k < $count} {incr k} {
+      set pin [$inst findITerm "scan_in\[$k\]"]
+      set chain [$pin getNet]
+      set name "scan_gate_[$inst getName]_$k"
+      set gate [odb::dbInst_create $block $master $name]
+      set gated [new_net ${name}_x]
+      $pin disconnect
+      $pin connect $gated
+      [$gate findITerm A] connect $chain
+      [$gate findITerm B] connect $enable_net
+      [$gate findITerm X] connect $gated
+      $gate setLocation {*}[iterm_center $pin]
+      $gate setPlacementStatus PLACED
+      set_dont_touch [sta::db_inst_to_sta $gate]
+    }
+  }
 }

@@ -35,9 +35,11 @@ set slice_chains 4
 set scan_exclude {u_tap.* {ir\[*} {dr\[*} test_mode* jtag_tdo*}
 set sync_first_stages {*stage1*}
 set scan_strip auto
+set scan_window 400
+set scan_gate_master sg13g2_and2_1
 
 # placement
-set place_density 0.5
+set place_density 0.7
 
 # power grid
 set rail_width 0.44
