@@ -1,0 +1,18 @@
+name,figure,value
+vcu_slice,bench_flush_cycles,4109
+vcu_slice,bench_report_cycles,16392
+vcu_slice,bench_update_end_ns,147263
+vcu_slice,bench_update_start_ns,10736
+vcu_slice,cell_area_um2,251587
+vcu_slice,core_area_um2,906338
+vcu_slice,die_area_um2,1.10029e+06
+vcu_slice,excepted_endpoints,12
+vcu_slice,exceptions,5
+vcu_slice,hold_slack_ns,0.054963
+vcu_slice,max_delays_ns,8.333
+vcu_slice,period_ns,8.333
+vcu_slice,power_mw,42.9909
+vcu_slice,setup_slack_ns,0.284851
+vcu_slice,synth_cells,11157
+vcu_slice,timed_endpoints,20839
+vcu_slice,wire_length_um,1.45145e+06
