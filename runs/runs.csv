@@ -24,4 +24,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,vcu_top,4_cts,0.700,0.000,0.080,,,421501,slice clock pins balanced by the view's insertion delay
 008,vcu_top,5_route,0.450,0.000,0.081,0,,427358,global route before repair; diodes at the slices' pins
 008,vcu_top,6_final,1.194,0.000,0.078,0,0,428645,extracted; routed scan wire 4.82% of signal wire against 4%
-008,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,SIGNOFF PASS in every mode and corner
+009,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,SIGNOFF PASS in every mode and corner
