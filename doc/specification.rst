@@ -631,7 +631,12 @@ Sign-off's own utilization figure counts the macros as well, so the same slice r
      - about 74,000
      - four slices of 14,615 and the top's 15,619
 
-The outline was fixed at RTL freeze from the slice's measured utilization and the 2:1 ratio.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit f19eadc, the last change that a sign-off report called for (the forwarding path of P, run 006).
+The outline is fixed with it: the slice at 912.48 by 1,205.82 um from its measured 52.0% utilization, and the top at 3,779.52 by 1,890.00 um, 7,143,293 um2, from four slices in a row and the 2:1 ratio.
+A later change of the RTL needs a reason from a report, a review or a failing test, named in its commit.
 The band's height is what the 2:1 outline leaves above the slices.
 The top's cells fill a sixth of it, which leaves room for the error streams' wires down to the slices and for the flush merge along it.
 
