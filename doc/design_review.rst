@@ -38,7 +38,7 @@ Checks that need a layout have not been run yet, and the table says so.
      - high
      - In test mode ``rst_n`` bypassed the TAP's reset synchronizer as well, so a capture pulse on ``rst_n`` cleared ``test_mode`` in mid-pattern, and ``jtag_trst_n`` had no effect while ``test_mode`` was set.
      - The TAP is reset by ``jtag_trst_n`` alone, in every mode (Test).
-     - scan shift simulation with an ``rst_n`` pulse in capture (needs the stitched layout, not yet run), and bench run ``resets`` with ``jtag_trst_n`` asserted while ``test_mode`` is set
+     - scan shift simulation of the top's netlist (``make check-scan-shift-top``), which pulses ``rst_n`` in a capture cycle and finds ``test_mode`` still set, and bench run ``resets`` with ``jtag_trst_n`` asserted while ``test_mode`` is set
    * - R5
      - high
      - The last word of a report on one stream has a wrong ``tone[11:10]``. It is dropped together with its ``last``, the report never ends, and the pilots stay a symbol behind for every later report.
@@ -48,7 +48,7 @@ Checks that need a layout have not been run yet, and the table says so.
      - high
      - SRAM0 blocks Metal1 to Metal4, so every wire between the control strip and both lane bands passes beside it. About 385 wires met about 375 tracks in 45 um channels, before clock, scan and reset.
      - Band B's half row is multiplexed with band A's in band A, P takes one 32-bit path, and the channels are 60 um wide with a track budget (Floorplan).
-     - slice global route with its congestion in a run record (not yet run)
+     - slice global and detailed route in runs 002, 003 and 007: overflow 0 and no router violation once the channels held no cell rows and the read registers were fixed at their pins; about 391 signals pass SRAM0, more than the budget's 309, and still route
    * - R7
      - medium
      - A stream that has delivered ``last`` keeps ``err_ready`` high. The next report's first samples are taken with the old pilots, the slice never drains, and the flush carries part of the next report.
@@ -68,7 +68,7 @@ Checks that need a layout have not been run yet, and the table says so.
      - medium
      - Sixteen slice chains, each run out to the west pins and back, give about 90 to 115 mm of scan wire against 1,000 to 1,600 mm of signal wire, which is 6 to 11% against the limit of 4%. A slice ``scan_out`` that left through a lockup latch also had only half a shift cycle to reach the west pins.
      - Top chain j runs through two chains of slice j div 2 and the top's own flip-flops near that slice's column, and lockup latches stand at the slices' ``scan_out`` pins (Test).
-     - scan wire script on the routed top and slice (not yet run)
+     - scan wire script on the routed layouts (``make check-scan-wire``): the slice's chains take 2.6% of its signal wire, the top's 4.82%, over the 4% limit and listed as open (run 008)
    * - R11
      - medium
      - After a clear every P is 0, which has no leading one. With s = 0 the first normalized step saturates the coefficient, and recovery takes hundreds of reports.
