@@ -54,7 +54,7 @@ model = ["tests/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "$PDK_ROOT/ihp-sg13g
 name = "vcu_slice"
 lef = "$slice_views/vcu_slice.lef"
 gds = "build/vcu_slice/6_final.gds"
-report = "build/signoff/slice_full3/report.json"
+report = "build/signoff/vcu_slice/report.json"
 lib = { slow = "$slice_views/vcu_slice_slow.lib", typical = "$slice_views/vcu_slice_typ.lib", fast = "$slice_views/vcu_slice_fast.lib" }
 
 # scan
