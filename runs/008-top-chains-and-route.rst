@@ -72,7 +72,8 @@ Scan shift through all eight chains of the routed netlists passed, as did the fo
 Scan wire
 ---------
 
-The routed scan wire, the branches that serve scan inputs alone, misses the specification's 4% of the routed signal wire.
+The routed scan wire counts the branches that serve scan inputs alone, against the specification's 4% of the routed signal wire.
+Three orders of the flops missed it.
 The top's flops lie between 0.9 and 3.3 mm from the west edge, so every chain runs about a millimetre from its ports to its first flop and back from its last, and each chain spans the band's width twice.
 
 .. list-table::
@@ -93,16 +94,25 @@ The top's flops lie between 0.9 and 3.3 mm from the west edge, so every chain ru
    * - scan ports at their stripes' height
      - 106,277
      - 4.82%
+   * - incremental placement after stitching
+     - 80,754
+     - 3.68%
 
-The routed signal wire fell with the denser placement from 2.33 m to 2.20 m.
-Of the last, by the cells' places, 17,453 um run between the ports and the chain ends, 10,755 um to and from the slices and 70,485 um between the flops.
-The placement check, which counts each net's half perimeter, reads 3.16% and passes, since it overestimates large nets of the signal wire.
+The routed signal wire fell with the denser placement from 2.33 m to 2.20 m, and stayed at 2.19 m after the last step.
+Reordering alone could not reach the target.
+By the cells' places, 17,453 um of the fourth order ran between the ports and the chain ends, 10,755 um to and from the slices and 70,485 um between the flops.
+A nearest-neighbour order with full 2-opt, tried outside the flow on the same places, gave 83,318 um for the flops and ports against 87,938 um, and stripes, columns, 2 by 4 and 4 by 2 regions came within 4% of each other.
+
+A second, incremental global placement after stitching sees the chains and draws each flop towards its neighbours in them.
+The flops then lie a little further apart by their places (105,231 um between chain elements), but the scan connection mostly follows the functional wiring of the flop before it, and the wire that serves scan alone fell by a quarter.
+Timing did not suffer (routed WNS 1.229 ns against 1.194 ns).
+The placement check, which counts each net's half perimeter, reads 3.32% and passes.
 
 Clock tree and routing
 ----------------------
 
 The tree balances the slices' clock pins against the top's flops with the insertion delay of the slice's timing view (0.97 to 1.38 ns at the slow corner).
-It has 14 levels on ``clk`` and 4,709 sinks.
+It has 11 levels on ``clk`` and 4,709 sinks.
 A diode (``sg13g2_antennanp``) stands beside each of the 1,076 slice inputs and gates that a slice output drives, since the slice's view has no antenna figures.
 Signal routing goes up to TopMetal2, the only layer free over the slices.
 Global routing reported no overflow, detailed routing ended with no violation, and the check after the fillers found none.
@@ -121,25 +131,25 @@ Global routing reported no overflow, detailed routing ended with no violation, a
      - 0.244
      - 399,522
    * - placement
-     - 0.720
+     - 0.729
      - 0
-     - 0.246
-     - 400,661
+     - 0.228
+     - 400,311
    * - clock tree
-     - 0.700
+     - 0.749
      - 0
-     - 0.080
-     - 421,501
+     - 0.074
+     - 418,181
    * - global route
-     - 0.450
+     - 0.601
      - 0
-     - 0.081
-     - 427,358
+     - 0.061
+     - 424,038
    * - routed, extracted (flow)
-     - 1.194
+     - 1.229
      - 0
-     - 0.078
-     - 428,645
+     - 0.074
+     - 425,793
 
 The flow's figures are at the slow corner with 5% OCV and sign-off's RC factors, and hold at the fast corner.
-The routed signal wire is 2.20 m, 961 mm of it on Metal5 and 26 mm on TopMetal1 and TopMetal2.
+The routed signal wire is 2.19 m, most of it on Metal3 and Metal5, and about 25 mm on TopMetal1 and TopMetal2.

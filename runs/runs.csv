@@ -20,8 +20,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 007,vcu_slice,5_route,0.137,0.000,-0.055,0,0,249319,global route before repair
 007,vcu_slice,6_final,0.694,0.000,0.094,0,0,251587,utilization 52.0%; sign-off layout and timing pass: setup 0.285 ns hold 0.055 ns
 004,vcu_top,3_place,-1.803,-9.000,0.244,0,,399522,around the slice of run 007; all misses on scan_out ports; worst other path +0.54 ns
-008,vcu_top,3_place,0.720,0.000,0.246,0,,400661,chains as loops from the west end ending on a top flop with a reset; scan inputs of the slices gated by scan_en
-008,vcu_top,4_cts,0.700,0.000,0.080,,,421501,slice clock pins balanced by the view's insertion delay
-008,vcu_top,5_route,0.450,0.000,0.081,0,,427358,global route before repair; diodes at the slices' pins
-008,vcu_top,6_final,1.194,0.000,0.078,0,0,428645,extracted; routed scan wire 4.82% of signal wire against 4%
+008,vcu_top,3_place,0.729,0.000,0.228,0,,400311,chains as loops from the west end ending on a top flop with a reset; scan inputs of the slices gated by scan_en; incremental placement after stitching
+008,vcu_top,4_cts,0.749,0.000,0.074,,,418181,slice clock pins balanced by the view's insertion delay
+008,vcu_top,5_route,0.601,0.000,0.061,0,,424038,global route before repair; diodes at the slices' pins
+008,vcu_top,6_final,1.229,0.000,0.074,0,0,425793,extracted; routed scan wire 3.68% of signal wire
 009,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,SIGNOFF PASS in every mode and corner

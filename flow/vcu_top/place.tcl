@@ -23,6 +23,10 @@ for {set j 0} {$j < $scan_chain_count} {incr j} {
 }
 stitch_chains $chains $::env(BUILD)/reports/3_scan_chains.txt
 gate_block_scan_inputs $slices $slice_chains $scan_enable $scan_gate_master
+
+# A second, incremental placement sees the chains and draws each flop towards its neighbours
+# in them, so that the scan connection mostly follows the functional wiring of the flop before.
+global_placement -incremental -timing_driven -density $place_density
 global_connect
 
 # a buffer at every port, the scan ports too
