@@ -64,5 +64,6 @@ set layer_adjustments {}
 set routed_setup_margin 0.65
 set routed_hold_margin 0.05
 set eco_setup_margin 0.05
+set flat_hold_allowance 0.25
 set antenna_master sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
