@@ -120,13 +120,6 @@ from = ["u_bist_ctrl.result_fail*"]
 reason = "static while bist done is 1, and captured by the tap only after done's synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_slice*"]
-modes = ["func", "bist"]
-reason = "a lockup latch on the apb branch feeds only a slice's scan input, which scan_en deselects outside shift"
-
-[[crossing]]
 scheme = "static"
 from = ["u_tap.test_mode*"]
 reason = "set over jtag before a test starts and held through it"
