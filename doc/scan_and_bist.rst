@@ -97,12 +97,14 @@ A lockup latch (``sg13g2_dllrq_1``) at the slice's ``scan_out`` pin ends each sl
 The top has eight chains, and chain j serves slice j div 2:
 
 #. ``scan_in[j]``
+#. top flip-flops from the west end of the band eastwards to that slice's column, in placement order
 #. slice chain 2(j mod 2) of that slice, with its lockup latch
 #. slice chain 2(j mod 2) + 1, with its lockup latch
-#. a share of the top's own flip-flops that lie near that slice's column, in placement order
+#. top flip-flops back westwards, ending on a flip-flop on ``clk`` with a reset
 #. ``scan_out[j]``.
 
-Each chain thus ends in a flip-flop of the top, which gives the long wire to the west pins a full shift cycle.
+Each chain thus starts and ends in a flip-flop of the top near the west end of the band, which gives the wires to the west pins a full cycle, and ``scan_out`` is known from reset on.
+Each slice's ``scan_in`` pins are driven through an AND gate with ``scan_en``, so they are 0 outside shift, as the RTL ties them.
 The top's flip-flops are shared out among the chains so that the eight are within 5% of each other in length, as the slice chains are among themselves.
 A further lockup latch stands wherever a chain passes between flip-flops on the ``clk`` branch and flip-flops on the muxed APB branch.
 A lockup latch is transparent while ``clk`` is low, so the data launched at a rising edge reach the next segment half a cycle later, which covers the clock skew between the slices, the top and the two branches.
@@ -112,7 +114,7 @@ The chains are therefore balanced, as *Logic BIST coverage and test time*, secti
 At 25 MHz, N patterns on chains of length L take about (N + 1) L + N cycles of 40 ns.
 
 The lengths below count flip-flops, which are the shift cycles, and the latches separately.
-They are filled in from the stitched netlist, which also gives the exact order of each chain.
+They come from the stitched netlists of runs 007 and 008, whose chain reports also give the exact order of each chain.
 
 .. list-table:: Slice chains
    :header-rows: 1
@@ -127,25 +129,25 @@ They are filled in from the stitched netlist, which also gives the exact order o
      - ``scan_in[0]``
      - ``scan_out[0]``
      - first quarter from the west
-     - pending
+     - 503
      - 1
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - second quarter
-     - pending
+     - 504
      - 1
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - third quarter
-     - pending
+     - 504
      - 1
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - fourth quarter
-     - pending
+     - 504
      - 1
 
 .. list-table:: Top chains
@@ -158,44 +160,44 @@ They are filled in from the stitched netlist, which also gives the exact order o
      - length
    * - 0
      - slice 0, chains 0 and 1
-     - pending
-     - pending
-     - pending
+     - 587
+     - 2
+     - 1594
    * - 1
      - slice 0, chains 2 and 3
-     - pending
-     - pending
-     - pending
+     - 587
+     - 4
+     - 1595
    * - 2
      - slice 1, chains 0 and 1
-     - pending
-     - pending
-     - pending
+     - 587
+     - 4
+     - 1594
    * - 3
      - slice 1, chains 2 and 3
-     - pending
-     - pending
-     - pending
+     - 587
+     - 4
+     - 1595
    * - 4
      - slice 2, chains 0 and 1
-     - pending
-     - pending
-     - pending
+     - 587
+     - 4
+     - 1594
    * - 5
      - slice 2, chains 2 and 3
-     - pending
-     - pending
-     - pending
+     - 587
+     - 2
+     - 1595
    * - 6
      - slice 3, chains 0 and 1
-     - pending
-     - pending
-     - pending
+     - 587
+     - 2
+     - 1594
    * - 7
      - slice 3, chains 2 and 3
-     - pending
-     - pending
-     - pending
+     - 588
+     - 2
+     - 1596
 
 Two latches in each top chain are those at the slice's ``scan_out`` pins, and the branch crossings add the rest.
 
