@@ -115,6 +115,11 @@ early: $(SLICE_EARLY) $(TOP_EARLY)
 signoff:
 	scripts/signoff_all.sh
 
+# hand-off views of both levels, gathered from the flow and from sign-off's extraction
+.PHONY: handoff
+handoff: slice-views top-route
+	scripts/handoff.sh
+
 # the tests that continuous integration runs
 .PHONY: test
 test:

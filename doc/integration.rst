@@ -17,11 +17,11 @@ Hand-off
    * - GDS
      - ``vcu_top`` with the slices and SRAMs merged in
    * - LEF abstracts
-     - ``vcu_top`` for the chip's floorplan, and ``vcu_slice``
+     - ``vcu_slice``; the top's is not built yet
    * - netlists
      - final routed netlists of ``vcu_top`` and ``vcu_slice``, with the scan chains stitched
    * - Liberty
-     - ``vcu_top`` and ``vcu_slice`` at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - ``vcu_slice`` at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C); the top's is not built yet
    * - SPEF
      - each level at each corner, maximum RC at slow and minimum at fast
    * - constraints
@@ -29,19 +29,19 @@ Hand-off
    * - scan and BIST description
      - the scan and BIST manual, with the order and length of every chain from the stitched netlist
 
-The views are built as follows:
+The views are built and gathered as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - command
      - builds
-   * - ``make views``
-     - LEF, Liberty, netlists, SPEF and SDC of both levels
-   * - ``make gds``
-     - the merged GDS
    * - ``make signoff``
-     - every level from a clean checkout to GDS, then sign-off at each level
+     - every level from a clean checkout to GDS, the sign-off command at each level, which also extracts the parasitics, and the project's checks
+   * - ``make handoff``
+     - gathers the GDS, netlists, the slice's LEF and Liberty, the SPEF of both levels and the constraints by mode into build/handoff, and fails if any is missing
+
+The top's own LEF and Liberty abstract are not built yet; the chip's floorplan can take the top's outline, pins and blockages from its final DEF until then.
 
 Outline and pins
 ----------------
