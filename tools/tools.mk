@@ -19,14 +19,15 @@ synthesize = TMPDIR=/tmp $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(4)/syn
 	{ grep -E '^(ERROR|Warning)' $(4)/synth.log | tail -20; exit 1; }
 
 # equivalence of a netlist with the rtl: $(call prove_equal,LEVEL,FILE_LIST,NETLIST,STAGES,OUT_DIR,CLOCKS,BLACKBOXES)
-prove_equal = python3 tools/eqcheck_job.py --top $(1) --rtl $(2) --netlist $(3) --stages $(4) \
+EQUIV_SCRIPT := tools/eqcheck_job.py
+prove_equal = python3 $(EQUIV_SCRIPT) --top $(1) --rtl $(2) --netlist $(3) --stages $(4) \
 	--build build/$(1) --out $(5) $(foreach clock,$(6),--clock $(clock)) \
 	$(foreach module,$(7),--blackbox $(module)) > $(5).log 2>&1 || \
 	{ tail -5 $(5).log; exit 1; }
 
 # equivalence of a layout with the synthesized netlist that it was built from:
 # $(call prove_layout_equal,LEVEL,FILE_LIST,DEF,NETLIST,OUT_DIR,CLOCKS,BLACKBOXES,LEFS,BOX_SCAN_INPUTS)
-prove_layout_equal = python3 tools/eqcheck_job.py --top $(1) --rtl $(2) --def $(3) --golden-netlist $(4) \
+prove_layout_equal = python3 $(EQUIV_SCRIPT) --top $(1) --rtl $(2) --def $(3) --golden-netlist $(4) \
 	--build build/$(1) --out $(5) $(foreach clock,$(6),--clock $(clock)) \
 	$(foreach module,$(7),--blackbox $(module)) $(foreach lef,$(8),--lef $(lef)) \
 	$(foreach box,$(9),--tie-box-input $(box)) > $(5).log 2>&1 || \
