@@ -58,10 +58,10 @@ $(BUILD)/vcu_top/synth/vcu_top.v: $(BUILD)/vcu_top/synth/inputs.sha $(BUILD)/vcu
 eq: $(BUILD)/vcu_slice/eq/pass $(BUILD)/vcu_top/eq/pass
 
 $(BUILD)/vcu_slice/eq/inputs.sha: $(BUILD)/vcu_slice/synth/vcu_slice.v FORCE
-	$(call content_stamp,$< $(SLICE_RTL) tools/eqcheck_job.py,$(EQUIV))
+	$(call content_stamp,$< $(SLICE_RTL) $(EQUIV_SCRIPT),$(EQUIV))
 
 $(BUILD)/vcu_top/eq/inputs.sha: $(BUILD)/vcu_top/synth/vcu_top.v FORCE
-	$(call content_stamp,$< $(TOP_RTL) tools/eqcheck_job.py,$(EQUIV))
+	$(call content_stamp,$< $(TOP_RTL) $(EQUIV_SCRIPT),$(EQUIV))
 
 $(BUILD)/vcu_slice/eq/pass: $(BUILD)/vcu_slice/eq/inputs.sha
 	$(call prove_equal,vcu_slice,$(BUILD)/vcu_slice/rtl.f,$(BUILD)/vcu_slice/synth/vcu_slice.v,$(BUILD)/vcu_slice/synth/stages,$(@D),clk,)
@@ -80,10 +80,10 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/
 eq-layout: $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/pass $(BUILD)/vcu_top/eq_$(EQ_STAGE)/pass
 
 $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/inputs.sha: $(BUILD)/vcu_slice/$(EQ_STAGE).def FORCE
-	$(call content_stamp,$< $(BUILD)/vcu_slice/1_synth.v tools/eqcheck_job.py,$(EQUIV))
+	$(call content_stamp,$< $(BUILD)/vcu_slice/1_synth.v $(EQUIV_SCRIPT),$(EQUIV))
 
 $(BUILD)/vcu_top/eq_$(EQ_STAGE)/inputs.sha: $(BUILD)/vcu_top/$(EQ_STAGE).def FORCE
-	$(call content_stamp,$< $(BUILD)/vcu_top/1_synth.v $(BUILD)/vcu_slice/abstract/vcu_slice.lef tools/eqcheck_job.py,$(EQUIV))
+	$(call content_stamp,$< $(BUILD)/vcu_top/1_synth.v $(BUILD)/vcu_slice/abstract/vcu_slice.lef $(EQUIV_SCRIPT),$(EQUIV))
 
 $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/pass: $(BUILD)/vcu_slice/eq_$(EQ_STAGE)/inputs.sha $(BUILD)/vcu_slice/eq/pass
 	@cmp -s $(BUILD)/vcu_slice/1_synth.v $(BUILD)/vcu_slice/synth/vcu_slice.v || \
