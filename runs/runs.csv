@@ -26,3 +26,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,vcu_top,6_final,1.229,0.000,0.074,0,0,425793,extracted; routed scan wire 3.68% of signal wire
 009,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,SIGNOFF PASS in every mode and corner
 010,vcu_top,6_final,1.073,0.000,0.074,0,0,427286,outputs on clk keep 0.25 ns more hold; sign-off layout and timing pass: setup 0.859 ns hold 0.074 ns; flat fast hold -0.003 ns into u_slice2
+011,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,make signoff from a clean checkout: SIGNOFF PASS
+011,vcu_top,signoff,,,,,,,make signoff from a clean checkout: whole run unfinished at landing; crossings failed on a stale entry
