@@ -24,3 +24,14 @@ With the stale crossing entry removed (commit b1fe4dd), sign-off's crossings, po
 
 The two levels together drop about 1.0% at the measured power, against 1.6% (2% at 1.25 times that power).
 The top's share leaves little margin, because its current enters at ten taps on the die's edges and crosses the band on TopMetal2 to the slices.
+
+Gate-level runs
+---------------
+
+The gate-level check (``--only gatesim``) then ran every bench run on the top's synthesized and final netlists, from three random starts and from all ones.
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 154 s
+
+Among them, runs ``mbist`` and ``mbist_fault`` start BIST from APB and from JTAG on the final netlist, so memory BIST passes on all 16 macros from both ports, and the fault run sees exactly the fail bits of the faulty macros.
