@@ -27,5 +27,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,SIGNOFF PASS in every mode and corner
 010,vcu_top,6_final,1.073,0.000,0.074,0,0,427286,outputs on clk keep 0.25 ns more hold; sign-off layout and timing pass: setup 0.859 ns hold 0.074 ns; flat fast hold -0.003 ns into u_slice2
 011,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,make signoff from a clean checkout: SIGNOFF PASS
-011,vcu_top,signoff,,,,,,,make signoff from a clean checkout: whole run unfinished at landing; crossings failed on a stale entry
+011,vcu_top,signoff,,,,,,,make signoff from a clean checkout: SIGNOFF FAIL, 23 passed; stale crossing entry and slice report path, gatesim assertion from a random start
 012,vcu_top,signoff,,,,,,,crossings power ir and gatesim pass on the final top; drop 0.90% against 1.0%
