@@ -125,9 +125,23 @@ handoff: slice-views top-route
 test:
 	scripts/run_tests.sh
 
-.PHONY: march-unit
+.PHONY: march-unit sram-rule-unit
 march-unit:
 	$(UNIT_SIM) vcu_march_engine_tb tests/unit/vcu_march_engine_tb.sv tests/unit/vcu_faulty_sram.sv rtl/vcu_march_engine.sv
+
+# the SRAM wrapper's rule around A_BIST_EN: held with arbitrary values under reset, and seen
+# to fail when broken after reset
+SRAM_RULE_FILES := tests/unit/vcu_sram_rule_tb.sv rtl/vcu_sram_512x64.sv tests/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+sram-rule-unit:
+	$(UNIT_SIM) vcu_sram_rule_tb $(SRAM_RULE_FILES)
+	@if $(UNIT_SIM) vcu_sram_rule_tb $(SRAM_RULE_FILES) +break_rule > $(BUILD)/sram_rule_broken.log 2>&1; then \
+	  echo "sram-rule-unit: a broken rule passed"; exit 1; \
+	else \
+	  grep -m1 'vcu_sram_512x64.sv:.*assertion failed' $(BUILD)/sram_rule_broken.log || \
+	    { tail -5 $(BUILD)/sram_rule_broken.log; echo "sram-rule-unit: the broken rule failed otherwise"; exit 1; }; \
+	  echo "sram-rule-unit: the broken rule fails, as it must"; \
+	fi
 
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/eq*)

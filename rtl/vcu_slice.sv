@@ -241,6 +241,7 @@ module vcu_slice #(
   for (genvar q = 0; q < 4; q++) begin : g_sram
     vcu_sram_512x64 u_sram (
       .clk       (clk),
+      .rst_n     (reset_n),
       .test_mode (test_mode),
       .men       (sram_men[q]),
       .wen       (sram_wen[q]),

@@ -1,5 +1,8 @@
 module vcu_sram_512x64 (
   input  logic        clk,
+  // the slice's synchronized reset, read only by the assertions below: registers hold
+  // arbitrary values until reset acts, the macro has no reset of its own
+  input  logic        rst_n,
   input  logic        test_mode,
 
   input  logic        men,
@@ -45,11 +48,13 @@ module vcu_sram_512x64 (
 
   // macro datasheet: no access in the cycle before, at and after a change of bist_en
   property quiet_before_bist_en_change;
-    @(posedge clk) (!$isunknown($past(bist_en)) && $changed(bist_en)) |-> (!$past(men) && !$past(bist_men) && !men && !bist_men);
+    @(posedge clk) disable iff (!rst_n)
+      (!$isunknown($past(bist_en)) && $changed(bist_en)) |-> (!$past(men) && !$past(bist_men) && !men && !bist_men);
   endproperty
 
   property quiet_after_bist_en_change;
-    @(posedge clk) (!$isunknown($past(bist_en)) && $changed(bist_en)) |=> (!men && !bist_men);
+    @(posedge clk) disable iff (!rst_n)
+      (!$isunknown($past(bist_en)) && $changed(bist_en)) |=> (!men && !bist_men);
   endproperty
 
   assert property (quiet_before_bist_en_change);
