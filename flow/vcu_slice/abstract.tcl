@@ -17,8 +17,10 @@ set_platform_rc [list $corner]
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
+# the views' arcs and insertion delays must count the slice's wires: -for_timing hands the
+# extraction to timing, without it the views are written from pin loads alone
 if {$stage eq "6_final"} {
-  extract_parasitics -ext_model_file $::rcx_rules
+  extract_parasitics -for_timing -ext_model_file $::rcx_rules
 } else {
   estimate_parasitics -placement
 }
