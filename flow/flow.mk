@@ -78,6 +78,8 @@ SLICE_VIEWS := $(SLICE_BUILD)/abstract
 $(SLICE_STAMPS)/views_%.sha: $(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb FORCE
 	$(call content_stamp,$(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb $(FLOW_DIR)/vcu_slice/abstract.tcl $(SLICE_VIEWS_SDC) $(SLICE_SETUP),views $* $(SLICE_ABSTRACT_STAGE))
 
+# the stamps stay, or make would drop them as intermediate and write the views again
+.PRECIOUS: $(SLICE_STAMPS)/views_%.sha
 $(SLICE_VIEWS)/vcu_slice_%.lib: $(SLICE_STAMPS)/views_%.sha
 	$(slice_env) CORNER=$* ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) VIEWS_SDC=$(SLICE_VIEWS_SDC) \
 	  $(pnr) $(FLOW_DIR)/vcu_slice/abstract.tcl > $(SLICE_BUILD)/logs/abstract_$*.log 2>&1

@@ -65,7 +65,21 @@ $(TOP_BUILD)/reports/3_place_check.txt: $(TOP_BUILD)/3_place.odb scripts/check_f
 	mv $@.next $@
 	cat $@
 
-.PHONY: top-floorplan top-place top-check top-cts top-route top-eco
+# the top's views for the chip, one corner a session
+TOP_VIEWS_SDC ?= constraints/vcu_top/views.sdc
+TOP_ABSTRACT := $(TOP_BUILD)/abstract
+$(TOP_BUILD)/stamps/views_%.sha: $(TOP_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$(TOP_BUILD)/6_final.odb $(FLOW_DIR)/vcu_top/abstract.tcl $(TOP_VIEWS_SDC) $(TOP_SDCS) $(TOP_SETUP),views $*)
+
+.PRECIOUS: $(TOP_BUILD)/stamps/views_%.sha
+$(TOP_ABSTRACT)/vcu_top_%.lib: $(TOP_BUILD)/stamps/views_%.sha
+	$(top_env) CORNER=$* VIEWS_SDC=$(TOP_VIEWS_SDC) $(pnr) $(FLOW_DIR)/vcu_top/abstract.tcl \
+	  > $(TOP_BUILD)/logs/abstract_$*.log 2>&1
+
+$(TOP_ABSTRACT)/vcu_top.lef: $(TOP_ABSTRACT)/vcu_top_slow.lib
+
+.PHONY: top-floorplan top-place top-check top-cts top-route top-eco top-views
+top-views: $(TOP_ABSTRACT)/vcu_top_slow.lib $(TOP_ABSTRACT)/vcu_top_typ.lib $(TOP_ABSTRACT)/vcu_top_fast.lib
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-check: $(TOP_BUILD)/reports/3_place_check.txt

@@ -42,7 +42,9 @@ if {[info exists scan_en_value]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # port budgets

@@ -14,8 +14,9 @@ dict for {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
 }
 report_stage_routed 6_eco_before
 
-# outputs on clk keep the hold slack that flat timing needs, as in routing
+# ports on clk keep the hold slack that flat timing needs, as in routing
 set_output_delay {*}[at_mean_arrival clk] -min -$flat_hold_allowance [get_ports {err_ready* m_axis_* scan_out*}]
+set_input_delay {*}[at_mean_arrival clk] -min -$flat_hold_allowance [get_ports {err_valid* err_data* m_axis_tready scan_en scan_in*}]
 
 # Repairs move only new and resized cells: the others are locked around legalization.
 set block [ord::get_db_block]

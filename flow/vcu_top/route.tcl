@@ -9,10 +9,12 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Timed flat, the slices' own registers and SRAMs move the mean clock arrival, which the port
-# budgets count from, up to 0.25 ns later than the top's own at the fast corner. Outputs on clk
-# therefore keep that much more hold slack here.
+# Timed flat, the slices' own registers join the mean clock arrival that the port budgets
+# count from, and move it away from the top's own: 0.25 ns later at the fast corner with views
+# that had no wires, 0.16 ns earlier with views that have them. Ports on clk therefore keep
+# that much more hold slack here, inputs and outputs alike.
 set_output_delay {*}[at_mean_arrival clk] -min -$flat_hold_allowance [get_ports {err_ready* m_axis_* scan_out*}]
+set_input_delay {*}[at_mean_arrival clk] -min -$flat_hold_allowance [get_ports {err_valid* err_data* m_axis_tready scan_en scan_in*}]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
