@@ -135,9 +135,29 @@ test-check-scan-wire:
 	$(call need,$(SLICE_CHECK_DEF))
 	PLATFORM_DIR=$(CHECK_PLATFORM) tests/check_scan_wire.sh $(SLICE_CHECK_DEF)
 
+# antenna rules with a diode counted only where it protects, on each level's GDS
+# (an hour or so at the top); Python with KLayout's module
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLICE_CHECK_GDS ?= build/vcu_slice/$(SLICE_CHECK_STAGE).gds
+TOP_CHECK_GDS ?= build/vcu_top/$(TOP_CHECK_STAGE).gds
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+KIT_CELL_GDS := $(CHECK_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+strict_antenna = $(CHECK_PYTHON) scripts/strict_antenna.py $(1) $(2) --kit-deck $(KIT_ANTENNA_DECK) \
+  --work $(CHECKS)/antenna_$(2) --timeout 7200
+
+.PHONY: check-antenna-strict test-check-antenna-strict
+check-antenna-strict:
+	$(call need,$(SLICE_CHECK_GDS) $(TOP_CHECK_GDS))
+	$(call report,{ $(call strict_antenna,$(SLICE_CHECK_GDS),vcu_slice); slice=$$?; \
+	  $(call strict_antenna,$(TOP_CHECK_GDS),vcu_top) && [ $$slice -eq 0 ]; },antenna_strict)
+
+test-check-antenna-strict:
+	PATH=$(dir $(CHECK_PYTHON)):$$PATH tests/check_strict_antenna.sh $(CHECKS)/test_antenna $(KIT_CELL_GDS) \
+	  $(KIT_ANTENNA_DECK)
+
 # all of them
 .PHONY: checks test-checks
 checks: check-scan-shift-slice check-scan-shift-top check-xprop check-flat-timing check-port-skew \
-  check-channels check-scan-wire
+  check-channels check-scan-wire check-antenna-strict
 test-checks: test-check-scan-shift test-check-xprop test-check-flat-timing test-check-port-skew \
-  test-check-channels test-check-scan-wire
+  test-check-channels test-check-scan-wire test-check-antenna-strict
