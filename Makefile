@@ -117,7 +117,7 @@ signoff:
 
 # hand-off views of both levels, gathered from the flow and from sign-off's extraction
 .PHONY: handoff
-handoff: slice-views top-route
+handoff: slice-views top-route top-views
 	scripts/handoff.sh
 
 # the tests that continuous integration runs

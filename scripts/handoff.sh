@@ -25,10 +25,12 @@ take build/vcu_slice/6_final.gds "$out/gds/vcu_slice.gds"
 take build/vcu_top/6_final.v "$out/netlist/vcu_top.v"
 take build/vcu_slice/6_final.v "$out/netlist/vcu_slice.v"
 
-# slice abstract and timing views
-take build/vcu_slice/abstract/vcu_slice.lef "$out/lef/vcu_slice.lef"
-for corner in slow typ fast; do
-  take build/vcu_slice/abstract/vcu_slice_$corner.lib "$out/lib/vcu_slice_$corner.lib"
+# abstracts and timing views of both levels
+for level in vcu_top vcu_slice; do
+  take build/$level/abstract/$level.lef "$out/lef/$level.lef"
+  for corner in slow typ fast; do
+    take build/$level/abstract/${level}_$corner.lib "$out/lib/${level}_$corner.lib"
+  done
 done
 
 # parasitics as sign-off extracted them
