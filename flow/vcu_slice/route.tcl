@@ -3,44 +3,7 @@ foreach file [glob $::env(FLOW_DIR)/lib/*.tcl] {
 }
 source $::env(FLOW_DIR)/vcu_slice/setup.tcl
 
-load_stage $::env(BUILD)/4_cts.odb {slow fast}
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-global_route -allow_congestion -congestion_report_file $::env(BUILD)/reports/5_global_route_congestion.rpt
-estimate_parasitics -global_routing
-report_stage_routed 5_1_global_route
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-repair_antennas -iterations 5 -ratio_margin 30
-detailed_placement
-check_placement
-global_route -start_incremental
-global_route -end_incremental
-
-detailed_route -output_drc $::env(BUILD)/reports/5_route_drc.rpt
-check_placement
-write_stage 5_route
-
-# extracted timing, repaired where it misses, then the fillers
-set_extraction_rules_file $::rcx_rules
-# the extraction rules are nominal, and sign-off reads the slow corner's wires 12% heavier, which cost
-# up to 0.63 ns on long nets with small drivers
-repair_routed_timing -extract_args [list -ext_model_file $::rcx_rules] -setup_margin $routed_setup_margin \
-  -hold_margin $routed_hold_margin
-filler_placement $fill_cells
-global_connect
-check_placement
-require_connected_supplies {VDD VSS}
-detailed_route -check_only -output_drc $::env(BUILD)/reports/6_final_drc.rpt
-
-write_stage 6_final
-write_verilog $::env(BUILD)/6_final.v
-write_platform_gds $::env(BUILD)/6_final.gds
-extract_parasitics -for_timing -ext_model_file $::rcx_rules
-report_stage_routed 6_final
+open_routing_stage
+set_routing_options
+route_and_repair
+finish_routed
