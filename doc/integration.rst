@@ -17,11 +17,11 @@ Hand-off
    * - GDS
      - ``vcu_top`` with the slices and SRAMs merged in
    * - LEF abstracts
-     - ``vcu_slice``; the top's is not built yet
+     - ``vcu_top`` for the chip's floorplan, and ``vcu_slice``
    * - netlists
      - final routed netlists of ``vcu_top`` and ``vcu_slice``, with the scan chains stitched
    * - Liberty
-     - ``vcu_slice`` at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C); the top's is not built yet
+     - ``vcu_top`` and ``vcu_slice`` at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each corner written in a session of its own from the extracted wires and from constraints without driving cells
    * - SPEF
      - each level at each corner, maximum RC at slow and minimum at fast
    * - constraints
@@ -39,9 +39,11 @@ The views are built and gathered as follows:
    * - ``make signoff``
      - every level from a clean checkout to GDS, the sign-off command at each level, which also extracts the parasitics, and the project's checks
    * - ``make handoff``
-     - gathers the GDS, netlists, the slice's LEF and Liberty, the SPEF of both levels and the constraints by mode into build/handoff, and fails if any is missing
+     - gathers the GDS, netlists, both levels' LEF and Liberty, the SPEF of both levels and the constraints by mode into build/handoff, and fails if any is missing
+   * - ``make top-views``
+     - the top's LEF and its Liberty view at each corner (``make slice-views`` the slice's)
 
-The top's own LEF and Liberty abstract are not built yet; the chip's floorplan can take the top's outline, pins and blockages from its final DEF until then.
+The top's Liberty views are written in the functional mode; shift, capture and BIST are timed inside the block by its own constraints.
 
 Outline and pins
 ----------------
@@ -195,7 +197,7 @@ VDD and VSS each enter at five TopMetal2 taps on the north and south edges, at f
 The chip's grid must connect to all ten taps, which are the only supply sources in the block's drop analysis.
 Inside the block the static drop is at most 1.6% per rail at the power of the sustained update pass, or 2% at 1.25 times that power, shared as 0.6% in the slices and 1.0% in the top.
 The chip's own drop to the taps comes on top of this.
-The power of the sustained update pass is measured on the routed block and has not been measured yet.
+The power of the sustained update pass, measured by the sign-off command on the routed block, is given with its run in the README's table.
 
 Test
 ----

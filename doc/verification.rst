@@ -69,7 +69,9 @@ Besides the checks that each program makes, these hold in every run:
 * Capture-IR loads 0101 on every instruction shift;
 * the handshake outputs are never unknown after reset.
 
-The SRAM wrapper's assertion on ``A_MEN`` and ``A_BIST_MEN`` around every change of ``A_BIST_EN`` is active in every run, and so are the RTL's own assertions.
+The SRAM wrapper's assertion on ``A_MEN`` and ``A_BIST_MEN`` around every change of ``A_BIST_EN`` is active in every run once the slice's synchronized reset has been released, and so are the RTL's own assertions.
+Before that, registers hold whatever a random start left in them, and the assertion is disabled; without that qualification it fired from a random start in a gate-level run of sign-off (run 011).
+A unit bench, ``tests/unit/vcu_sram_rule_tb.sv`` (``make sram-rule-unit``, part of ``make test``), changes ``bist_en`` and the enables freely under reset and must pass, then breaks the rule after reset with ``+break_rule`` and must fail on the wrapper's assertion; the wrapper without the reset qualification fails its first half.
 
 Memory test model
 -----------------
