@@ -1,14 +1,14 @@
 Hermitcrab-VCU design review
 ============================
 
-Before design work began, the architecture of Hermitcrab-VCU was reviewed against its requirements by reviewers who had no part in it.
-They worked concrete cases through the plan, recomputed its budgets and reported only the faults that they could show with a failing case.
+Before design work began, the architecture of Hermitcrab-VCU was reviewed against its requirements, in a review separate from the plan's making.
+It worked concrete cases through the plan, recomputed its budgets and reported only the faults that it could show with a failing case.
 A second review of the plan, with the first review's fixes in it, found faults C1 to C6.
 Each fault was fixed in the plan before the RTL was written, and the specification gives the fix in the section named.
 
 The last column names the unit test, testbench run or layout check that must cover each fault.
 A bench run is a run of the top-level testbench under the name given.
-Checks that need a layout have not been run yet, and the table says so.
+Checks that need a layout name the run in runs/ that made them.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ Checks that need a layout have not been run yet, and the table says so.
      - medium
      - Sixteen slice chains, each run out to the west pins and back, give about 90 to 115 mm of scan wire against 1,000 to 1,600 mm of signal wire, which is 6 to 11% against the limit of 4%. A slice ``scan_out`` that left through a lockup latch also had only half a shift cycle to reach the west pins.
      - Top chain j runs through two chains of slice j div 2 and the top's own flip-flops near that slice's column, and lockup latches stand at the slices' ``scan_out`` pins (Test).
-     - scan wire script on the routed layouts (``make check-scan-wire``): the slice's chains take 2.6% of its signal wire, the top's 4.82%, over the 4% limit and listed as open (run 008)
+     - scan wire script on the routed layouts (``make check-scan-wire``): the slice's chains take 2.6% of its signal wire (run 007); the top's took 4.82% with its first chains and 3.68% with chains in stripes (run 008), and 3.67% on the final layout (run 013), within the 4% limit
    * - R11
      - medium
      - After a clear every P is 0, which has no leading one. With s = 0 the first normalized step saturates the coefficient, and recovery takes hundreds of reports.
