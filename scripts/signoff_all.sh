@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# every level from its sources to GDS, the sign-off command at each level, then the project's checks
+# every level from its sources to GDS, the sign-off command at each level, the project's checks, then the hand-off views
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source scripts/steps.sh
@@ -12,5 +12,7 @@ step top-layout make top-route
 step top-signoff signoff run signoff/vcu_top.toml -j 8
 grep -E "^SIGNOFF" build/steps/top-signoff.log
 step checks make checks
+# the hand-off views, from this run's layouts and sign-off's extraction
+step handoff make handoff
 
 summary
