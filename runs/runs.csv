@@ -29,3 +29,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,make signoff from a clean checkout: SIGNOFF PASS
 011,vcu_top,signoff,,,,,,,make signoff from a clean checkout: SIGNOFF FAIL, 23 passed; stale crossing entry and slice report path, gatesim assertion from a random start
 012,vcu_top,signoff,,,,,,,crossings power ir and gatesim pass on the final top; drop 0.90% against 1.0%
+013,vcu_top,6_final,0.734,0.000,0.076,0,0,431918,slice views with wires; inputs on clk keep 0.25 ns more hold; sign-off slack 0.683 ns hold 0.075 ns; flat timing passes (hold 0.020 ns)
+013,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,SRAM wrapper's assertion qualified by reset; netlist unchanged; SIGNOFF PASS again
