@@ -70,4 +70,16 @@ The record's runs wrote the top's 17 figures into runs/signoff.csv (commit 214ad
 
 The power of the update pass is 185.0 mW, of which the four slices, each counted with its own run's 42.99 mW, give 172.0 mW; the drop is 0.903% on VDD and 0.610% on VSS against the top's share of 1.0%.
 
-DRC and LVS of the top (``--only drc,lvs``, build/signoff/top_drc, from 17:21) and a second whole run with two jobs in place of eight (build/signoff/vcu_top, from 17:34) were still running when this record was written; the command spent the first 20 minutes of the DRC run holding the GDS to the database.
+DRC and LVS of the top (``--only drc,lvs``, build/signoff/top_drc, from 17:21) had not passed the command's first step, holding the GDS to the database, after 80 minutes, and a second whole run with two jobs in place of eight (build/signoff/vcu_top, from 17:34) had reported only design, size and structure after 70 minutes, when this record was written.
+Neither result is known; both checks stay open in signoff/pending.
+
+As an own run, not sign-off, the kit's DRC runner was started by hand on the same GDS at 17:54, with its main rules, no density rules and eight parts:
+
+.. code-block:: text
+
+   $PYTHON_EXE .../klayout/tech/drc/run_drc.py --path=6_final.gds --topcell=vcu_top --mp=8 \
+     --disable_extra_rules --no_density        (build/checks/kit_drc_top)
+
+By 18:44 it had finished 30 of its rule tables: 29 without a marker, and ``topmetal2`` with 6 markers of TM2.bR, a recommended rule (the suffix R), which this run included.
+Five tables (activfiller, gatpolyfiller, nwell, metalnfiller, nbulay) ended in an exception of the runner, and angle and offgrid were still running.
+So this run shows no violation of a required rule in the tables that finished, and it is no DRC sign-off.
