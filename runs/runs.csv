@@ -32,3 +32,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013,vcu_top,6_final,0.734,0.000,0.076,0,0,431918,slice views with wires; inputs on clk keep 0.25 ns more hold; sign-off slack 0.683 ns hold 0.075 ns; flat timing passes (hold 0.020 ns)
 013,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,SRAM wrapper's assertion qualified by reset; netlist unchanged; SIGNOFF PASS again
 014,vcu_top,signoff,0.683,0.000,0.075,0,0,431918,whole run: 24 checks passed then killed for memory in ir; ir 0.903% routing mutants levels passed apart; figures recorded
+015,vcu_top,signoff,,,,0,,431918,whole run again with patience 4 and the main rules: 18 checks passed (gatesim 22 of 22) by the landing; drc and lvs held over four hours in the step that holds the GDS to the database
