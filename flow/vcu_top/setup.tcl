@@ -28,6 +28,11 @@ set horizontal_pin_layer Metal3
 set min_signal_layer Metal2
 set max_signal_layer TopMetal2
 
+# The kit recommends 5 um between TopMetal2 lines beside one wider than 5 um over a run of
+# more than 50 um (TM2.bR): signals keep that distance from the 10 um supply straps.
+set wide_strap_width 5.0
+set wide_strap_space 5.0
+
 # scan: the TAP and its registers stay off the chains
 set scan_enable scan_en
 set scan_chain_count 8
