@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+"""The kit's KLayout DRC on a GDS, one rule table a run, whole or in tiles.
+
+A large die can need more memory for some tables than the machine has, so the layout may be
+cut into tiles that overlap by a halo. A marker counts in the tile whose core holds its
+centre, which leaves out the false markers that the cut itself makes at a tile's edge and
+counts a marker on a core's edge once. The halo must exceed every rule's reach.
+
+Exit status 0 only when every table ran and left no marker. A table whose report is missing
+or unreadable, a run that ends in an error or a time-out, fails the check.
+"""
+import argparse
+import concurrent.futures
+import os
+import subprocess
+import sys
+
+import klayout.db as db
+import klayout.rdb as rdb
+
+
+def cut_tiles(gds, topcell, columns, rows, halo_um, work):
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.cell(topcell)
+    if top is None:
+        sys.exit(f"kit drc: {gds} has no cell {topcell}")
+    die = top.dbbox()
+    width = die.width() / columns
+    height = die.height() / rows
+    tiles = []
+    for column in range(columns):
+        for row in range(rows):
+            core = db.DBox(die.left + column * width, die.bottom + row * height,
+                           die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+            window = core.enlarged(halo_um, halo_um) & die
+            name = f"tile_{column}_{row}"
+            cell_index = layout.clip(top.cell_index(), window)
+            layout.rename_cell(cell_index, name)
+            path = os.path.join(work, f"{name}.gds")
+            options = db.SaveLayoutOptions()
+            options.add_cell(cell_index)
+            layout.write(path, options)
+            layout.prune_cell(cell_index, -1)
+            tiles.append((name, path, core, column == columns - 1, row == rows - 1))
+            print(f"tile {name}: core {core}, window {window}", flush=True)
+    return tiles
+
+
+def run_table(kit_runner, gds, cell, table, run_dir, threads, timeout, extra):
+    command = [sys.executable, kit_runner, f"--path={gds}", f"--topcell={cell}", "--mp=1",
+               f"--density_thr={threads}", "--no_density", f"--run_dir={run_dir}", f"--table={table}"] + extra
+    os.makedirs(run_dir, exist_ok=True)
+    with open(os.path.join(run_dir, "run.log"), "w") as log:
+        try:
+            subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return None, f"time-out after {timeout} s"
+    report = os.path.join(run_dir, f"{os.path.splitext(os.path.basename(gds))[0]}_{cell}_{table}.lyrdb")
+    if not os.path.isfile(report):
+        return None, f"no report {report}"
+    return report, None
+
+
+def marker_centres(report):
+    database = rdb.ReportDatabase()
+    database.load(report)
+    markers = {}
+    for category in database.each_category():
+        if category.num_items() == 0:
+            continue
+        for item in database.each_item_per_category(category.rdb_id()):
+            box = db.DBox()
+            for value in item.each_value():
+                for kind in ("edge_pair", "polygon", "box", "edge", "path"):
+                    if getattr(value, f"is_{kind}")():
+                        box += getattr(value, kind)().bbox()
+                        break
+                else:
+                    if value.is_string() or value.is_text():
+                        continue
+                    raise ValueError(f"{report}: unread marker value {value}")
+            if box.empty():
+                raise ValueError(f"{report}: marker of {category.name()} without a shape")
+            markers.setdefault(category.name(), []).append(box.center())
+    return markers
+
+
+def inside(point, core, last_column, last_row):
+    in_x = core.left <= point.x < core.right or (last_column and point.x == core.right)
+    in_y = core.bottom <= point.y < core.top or (last_row and point.y == core.top)
+    return in_x and in_y
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("gds")
+    parser.add_argument("topcell")
+    parser.add_argument("--kit-runner", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--table", action="append", required=True)
+    parser.add_argument("--tiles", default="1x1", help="columns x rows")
+    parser.add_argument("--halo", type=float, default=20.0, help="um")
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--main-rules", action="store_true", help="leave the extra rules out")
+    args = parser.parse_args()
+
+    known = set()
+    for folder, _, files in os.walk(os.path.join(os.path.dirname(os.path.abspath(args.kit_runner)), "rule_decks")):
+        for file in files:
+            parts = os.path.splitext(file)[0].split("_")
+            if file.endswith(".drc") and len(parts) >= 3:
+                known.add("_".join(parts[2:]))
+    unknown = [table for table in args.table if table not in known]
+    if unknown:
+        print(f"FAIL: the kit has no rule table {' '.join(unknown)}, so it did not finish")
+        return 1
+
+    os.makedirs(args.work, exist_ok=True)
+    columns, rows = (int(part) for part in args.tiles.lower().split("x"))
+    extra = ["--disable_extra_rules"] if args.main_rules else []
+    if columns * rows == 1:
+        layout = db.Layout()
+        layout.read(args.gds)
+        if layout.cell(args.topcell) is None:
+            sys.exit(f"kit drc: {args.gds} has no cell {args.topcell}")
+        tiles = [(args.topcell, os.path.abspath(args.gds), layout.cell(args.topcell).dbbox(), True, True)]
+        del layout
+    else:
+        tiles = cut_tiles(args.gds, args.topcell, columns, rows, args.halo, args.work)
+
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for table in args.table:
+            for name, path, core, last_column, last_row in tiles:
+                run_dir = os.path.join(args.work, table, name)
+                future = pool.submit(run_table, args.kit_runner, path, name, table, run_dir,
+                                     args.threads, args.timeout, extra)
+                jobs[future] = (table, name, core, last_column, last_row)
+
+        counts = {}
+        errors = []
+        for future in concurrent.futures.as_completed(jobs):
+            table, name, core, last_column, last_row = jobs[future]
+            report, error = future.result()
+            if error:
+                errors.append(f"{table} {name}: {error}")
+                print(f"ERROR {table} {name}: {error}", flush=True)
+                continue
+            try:
+                markers = marker_centres(report)
+            except Exception as problem:
+                errors.append(f"{table} {name}: {problem}")
+                print(f"ERROR {table} {name}: {problem}", flush=True)
+                continue
+            found = 0
+            left_out = 0
+            for rule, centres in markers.items():
+                kept = [point for point in centres if inside(point, core, last_column, last_row)]
+                left_out += len(centres) - len(kept)
+                if kept:
+                    counts[rule] = counts.get(rule, 0) + len(kept)
+                    found += len(kept)
+                    for point in kept[:5]:
+                        print(f"  {rule} at {point.x:.3f} {point.y:.3f}", flush=True)
+            print(f"done {table} {name}: {found} markers, {left_out} in the halo left out", flush=True)
+
+    print(f"tables {len(args.table)}, tiles {len(tiles)}, runs {len(jobs)}, failed runs {len(errors)}")
+    for rule in sorted(counts):
+        print(f"rule {rule}: {counts[rule]}")
+    if errors:
+        print("FAIL: runs that did not finish")
+        for error in errors:
+            print(f"  {error}")
+        return 1
+    if counts:
+        print(f"FAIL: {sum(counts.values())} markers")
+        return 1
+    print("PASS: no marker")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# The kit DRC check must pass a clean layout cut into two tiles, with the cut's sliver in a
+# halo left out, fail the same layout with one Metal1 space violation, and fail a table
+# that does not exist.
+set -uo pipefail
+work=$1
+kit_runner=$2
+mkdir -p "$work"
+
+fail=0
+python3 tests/kit_drc_case.py "$work/good.gds" good || exit 1
+python3 tests/kit_drc_case.py "$work/bad.gds" bad || exit 1
+check() {
+  python3 scripts/kit_drc.py "$1" kit_drc_case --kit-runner "$kit_runner" --work "$2" --table "$3" \
+    --tiles 2x1 --halo 5 --jobs 2 --main-rules > "$2.txt" 2>&1
+}
+
+check "$work/good.gds" "$work/good" metal1
+if [ $? -ne 0 ]; then
+  cat "$work/good.txt"
+  echo "kit drc test: the clean layout failed"
+  fail=1
+fi
+
+check "$work/bad.gds" "$work/bad" metal1
+status=$?
+cat "$work/bad.txt"
+if [ $status -ne 1 ] || ! grep -q "^rule M1.b: 1$" "$work/bad.txt"; then
+  echo "kit drc test: the Metal1 space violation was not counted once"
+  fail=1
+fi
+
+check "$work/good.gds" "$work/missing" no_such_table
+status=$?
+if [ $status -eq 0 ] || ! grep -q "did not finish" "$work/missing.txt"; then
+  cat "$work/missing.txt"
+  echo "kit drc test: a table that did not run passed"
+  fail=1
+fi
+
+[ $fail -eq 0 ] && echo "kit drc test: PASS" || echo "kit drc test: FAIL"
+exit $fail
