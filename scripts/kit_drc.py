@@ -12,6 +12,7 @@ or unreadable, a run that ends in an error or a time-out, fails the check.
 import argparse
 import concurrent.futures
 import os
+import re
 import subprocess
 import sys
 
@@ -47,25 +48,53 @@ def cut_tiles(gds, topcell, columns, rows, halo_um, work):
     return tiles
 
 
-def run_table(kit_runner, gds, cell, table, run_dir, threads, timeout, extra):
+def run_table(kit_runner, gds, cell, table, run_dir, threads, timeout, extra, keep):
+    report = os.path.join(run_dir, f"{os.path.splitext(os.path.basename(gds))[0]}_{cell}_{table}.lyrdb")
+    log_path = os.path.join(run_dir, "run.log")
+    if keep and os.path.isfile(report) and os.path.isfile(log_path) and "Total DRC Run time" in open(log_path).read():
+        return report, None
     command = [sys.executable, kit_runner, f"--path={gds}", f"--topcell={cell}", "--mp=1",
                f"--density_thr={threads}", "--no_density", f"--run_dir={run_dir}", f"--table={table}"] + extra
     os.makedirs(run_dir, exist_ok=True)
-    with open(os.path.join(run_dir, "run.log"), "w") as log:
+    with open(log_path, "w") as log:
         try:
             subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
             return None, f"time-out after {timeout} s"
-    report = os.path.join(run_dir, f"{os.path.splitext(os.path.basename(gds))[0]}_{cell}_{table}.lyrdb")
     if not os.path.isfile(report):
         return None, f"no report {report}"
     return report, None
 
 
-def marker_centres(report):
+def marker_centres(report, top_name, black_box):
+    """Each marker's centre in the top cell, once for every placement of the cell that holds
+    it; markers inside a black-box macro are returned apart."""
     database = rdb.ReportDatabase()
     database.load(report)
+    placements = {}
+
+    def placed(cell_id):
+        if cell_id in placements:
+            return placements[cell_id]
+        cell = database.cell_by_id(cell_id)
+        name = cell.name()
+        references = list(cell.each_reference())
+        if not references:
+            if name != top_name:
+                raise ValueError(f"{report}: cell {cell.qname()} is not placed in {top_name}")
+            result = [(db.DCplxTrans(), False)]
+        else:
+            result = []
+            for reference in references:
+                for outer, boxed in placed(reference.parent_cell_id):
+                    result.append((outer * reference.trans, boxed))
+        boxed_here = black_box.match(name) is not None
+        result = [(trans, boxed or boxed_here) for trans, boxed in result]
+        placements[cell_id] = result
+        return result
+
     markers = {}
+    boxed_markers = {}
     for category in database.each_category():
         if category.num_items() == 0:
             continue
@@ -82,8 +111,10 @@ def marker_centres(report):
                     raise ValueError(f"{report}: unread marker value {value}")
             if box.empty():
                 raise ValueError(f"{report}: marker of {category.name()} without a shape")
-            markers.setdefault(category.name(), []).append(box.center())
-    return markers
+            for trans, boxed in placed(item.cell_id()):
+                target = boxed_markers if boxed else markers
+                target.setdefault(category.name(), []).append(trans * box.center())
+    return markers, boxed_markers
 
 
 def inside(point, core, last_column, last_row):
@@ -105,6 +136,10 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--main-rules", action="store_true", help="leave the extra rules out")
+    parser.add_argument("--keep", action="store_true",
+                        help="take a table's report from an earlier run in the same work folder that finished")
+    parser.add_argument("--black-box", default="^RM_IHPSG13_",
+                        help="cells whose inside is the kit's own and is not checked, as a regular expression")
     args = parser.parse_args()
 
     known = set()
@@ -118,6 +153,7 @@ def main():
         print(f"FAIL: the kit has no rule table {' '.join(unknown)}, so it did not finish")
         return 1
 
+    black_box = re.compile(args.black_box)
     os.makedirs(args.work, exist_ok=True)
     columns, rows = (int(part) for part in args.tiles.lower().split("x"))
     extra = ["--disable_extra_rules"] if args.main_rules else []
@@ -137,10 +173,11 @@ def main():
             for name, path, core, last_column, last_row in tiles:
                 run_dir = os.path.join(args.work, table, name)
                 future = pool.submit(run_table, args.kit_runner, path, name, table, run_dir,
-                                     args.threads, args.timeout, extra)
+                                     args.threads, args.timeout, extra, args.keep)
                 jobs[future] = (table, name, core, last_column, last_row)
 
         counts = {}
+        boxed_counts = {}
         errors = []
         for future in concurrent.futures.as_completed(jobs):
             table, name, core, last_column, last_row = jobs[future]
@@ -150,7 +187,7 @@ def main():
                 print(f"ERROR {table} {name}: {error}", flush=True)
                 continue
             try:
-                markers = marker_centres(report)
+                markers, boxed_markers = marker_centres(report, name, black_box)
             except Exception as problem:
                 errors.append(f"{table} {name}: {problem}")
                 print(f"ERROR {table} {name}: {problem}", flush=True)
@@ -165,9 +202,16 @@ def main():
                     found += len(kept)
                     for point in kept[:5]:
                         print(f"  {rule} at {point.x:.3f} {point.y:.3f}", flush=True)
-            print(f"done {table} {name}: {found} markers, {left_out} in the halo left out", flush=True)
+            for rule, centres in boxed_markers.items():
+                kept = [point for point in centres if inside(point, core, last_column, last_row)]
+                if kept:
+                    boxed_counts[rule] = boxed_counts.get(rule, 0) + len(kept)
+            print(f"done {table} {name}: {found} markers, {left_out} in the halo left out, "
+                  f"{sum(len(centres) for centres in boxed_markers.values())} inside black-box macros", flush=True)
 
     print(f"tables {len(args.table)}, tiles {len(tiles)}, runs {len(jobs)}, failed runs {len(errors)}")
+    for rule in sorted(boxed_counts):
+        print(f"inside black-box macros, not counted: {rule}: {boxed_counts[rule]}")
     for rule in sorted(counts):
         print(f"rule {rule}: {counts[rule]}")
     if errors:

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The kit DRC check must pass a clean layout cut into two tiles, with the cut's sliver in a
-# halo left out, fail the same layout with one Metal1 space violation, and fail a table
-# that does not exist.
+# The kit DRC check must pass a layout cut into two tiles, with the cut's sliver in a halo
+# and a violation inside a kit macro left out, count a violation in a cell placed once in
+# each tile twice, and fail a table that does not exist.
 set -uo pipefail
 work=$1
 kit_runner=$2
@@ -16,17 +16,17 @@ check() {
 }
 
 check "$work/good.gds" "$work/good" metal1
-if [ $? -ne 0 ]; then
+if [ $? -ne 0 ] || ! grep -q "^inside black-box macros, not counted: M1.b: 1$" "$work/good.txt"; then
   cat "$work/good.txt"
-  echo "kit drc test: the clean layout failed"
+  echo "kit drc test: the clean layout failed, or its kit macro's violation was not set apart"
   fail=1
 fi
 
 check "$work/bad.gds" "$work/bad" metal1
 status=$?
 cat "$work/bad.txt"
-if [ $status -ne 1 ] || ! grep -q "^rule M1.b: 1$" "$work/bad.txt"; then
-  echo "kit drc test: the Metal1 space violation was not counted once"
+if [ $status -ne 1 ] || ! grep -q "^rule M1.b: 2$" "$work/bad.txt"; then
+  echo "kit drc test: the Metal1 space violation was not counted once in each tile"
   fail=1
 fi
 

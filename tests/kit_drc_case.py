@@ -3,15 +3,23 @@
 at x = 50 um with a halo of 5 um.
 
 usage: kit_drc_case.py OUT_GDS good|bad
-Both hold a plate across the cut and a bar that the western tile's window cuts to a sliver
-inside its halo, so that a tile's false marker would show. The bad one adds two bars 0.10 um
-apart in the eastern tile's core (rule M1.b).
+Both hold a plate across the cut, a bar that the western tile's window cuts to a sliver inside
+its halo, and a cell named as a kit macro with two bars 0.10 um apart (rule M1.b) inside it.
+The bad one places a cell with the same two bars once in each tile's core.
 """
 import sys
 
 import klayout.db as db
 
 METAL1 = (8, 0)
+
+
+def two_bars(layout, name):
+    cell = layout.create_cell(name)
+    shapes = cell.shapes(layout.layer(*METAL1))
+    shapes.insert(db.DBox(0, 0, 1, 10))
+    shapes.insert(db.DBox(1.1, 0, 2, 10))
+    return cell
 
 
 def main():
@@ -22,9 +30,12 @@ def main():
     shapes = top.shapes(layout.layer(*METAL1))
     shapes.insert(db.DBox(0, 0, 100, 20))
     shapes.insert(db.DBox(54.95, 30, 56, 40))
+    macro = two_bars(layout, "RM_IHPSG13_case")
+    top.insert(db.DCellInstArray(macro.cell_index(), db.DTrans(db.DVector(30, 45))))
     if kind == "bad":
-        shapes.insert(db.DBox(70, 50, 71, 60))
-        shapes.insert(db.DBox(71.1, 50, 72, 60))
+        bars = two_bars(layout, "bars")
+        top.insert(db.DCellInstArray(bars.cell_index(), db.DTrans(db.DVector(20, 45))))
+        top.insert(db.DCellInstArray(bars.cell_index(), db.DTrans(db.DVector(70, 45))))
     layout.write(out)
 
 
