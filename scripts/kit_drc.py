@@ -20,12 +20,34 @@ import klayout.db as db
 import klayout.rdb as rdb
 
 
-def cut_tiles(gds, topcell, columns, rows, halo_um, work):
-    layout = db.Layout()
-    layout.read(gds)
-    top = layout.cell(topcell)
-    if top is None:
-        sys.exit(f"kit drc: {gds} has no cell {topcell}")
+def macro_outlines(layout, top, black_box):
+    """Outlines of the black-box macros in the top cell; the walk never enters a macro, whose
+    own hierarchy can be very large."""
+    outlines = []
+    holds_macro = {}
+
+    def has_macro(cell):
+        if cell.cell_index() not in holds_macro:
+            holds_macro[cell.cell_index()] = bool(black_box.match(cell.name)) or any(
+                has_macro(layout.cell(child)) for child in cell.each_child_cell())
+        return holds_macro[cell.cell_index()]
+
+    def walk(cell, outer):
+        for instance in cell.each_inst():
+            child = instance.cell
+            if not has_macro(child):
+                continue
+            for place in instance.dcell_inst.each_cplx_trans():
+                if black_box.match(child.name):
+                    outlines.append(outer * place * child.dbbox())
+                else:
+                    walk(child, outer * place)
+
+    walk(top, db.DCplxTrans())
+    return outlines
+
+
+def cut_tiles(layout, top, columns, rows, halo_um, work):
     die = top.dbbox()
     width = die.width() / columns
     height = die.height() / rows
@@ -66,9 +88,11 @@ def run_table(kit_runner, gds, cell, table, run_dir, threads, timeout, extra, ke
     return report, None
 
 
-def marker_centres(report, top_name, black_box):
+def marker_centres(report, top_name, black_box, outlines):
     """Each marker's centre in the top cell, once for every placement of the cell that holds
-    it; markers inside a black-box macro are returned apart."""
+    it. Markers in a black-box macro's cells, or wholly inside its outline (the kit runs some
+    rules, such as the grid, on each placement, so its own shapes' markers land in the parent
+    cell), are returned apart."""
     database = rdb.ReportDatabase()
     database.load(report)
     placements = {}
@@ -112,8 +136,11 @@ def marker_centres(report, top_name, black_box):
             if box.empty():
                 raise ValueError(f"{report}: marker of {category.name()} without a shape")
             for trans, boxed in placed(item.cell_id()):
+                placed_box = trans * box
+                boxed = boxed or any(outline.contains(placed_box.p1) and outline.contains(placed_box.p2)
+                                     for outline in outlines)
                 target = boxed_markers if boxed else markers
-                target.setdefault(category.name(), []).append(trans * box.center())
+                target.setdefault(category.name(), []).append(placed_box.center())
     return markers, boxed_markers
 
 
@@ -157,15 +184,18 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     columns, rows = (int(part) for part in args.tiles.lower().split("x"))
     extra = ["--disable_extra_rules"] if args.main_rules else []
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.topcell)
+    if top is None:
+        sys.exit(f"kit drc: {args.gds} has no cell {args.topcell}")
+    outlines = macro_outlines(layout, top, black_box)
+    print(f"black-box macros: {len(outlines)}", flush=True)
     if columns * rows == 1:
-        layout = db.Layout()
-        layout.read(args.gds)
-        if layout.cell(args.topcell) is None:
-            sys.exit(f"kit drc: {args.gds} has no cell {args.topcell}")
-        tiles = [(args.topcell, os.path.abspath(args.gds), layout.cell(args.topcell).dbbox(), True, True)]
-        del layout
+        tiles = [(args.topcell, os.path.abspath(args.gds), top.dbbox(), True, True)]
     else:
-        tiles = cut_tiles(args.gds, args.topcell, columns, rows, args.halo, args.work)
+        tiles = cut_tiles(layout, top, columns, rows, args.halo, args.work)
+    del layout
 
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -187,7 +217,7 @@ def main():
                 print(f"ERROR {table} {name}: {error}", flush=True)
                 continue
             try:
-                markers, boxed_markers = marker_centres(report, name, black_box)
+                markers, boxed_markers = marker_centres(report, name, black_box, outlines)
             except Exception as problem:
                 errors.append(f"{table} {name}: {problem}")
                 print(f"ERROR {table} {name}: {problem}", flush=True)

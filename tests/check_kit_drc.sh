@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The kit DRC check must pass a layout cut into two tiles, with the cut's sliver in a halo
-# and a violation inside a kit macro left out, count a violation in a cell placed once in
+# and two violations inside a kit macro's outline left out, count a violation in a cell placed once in
 # each tile twice, and fail a table that does not exist.
 set -uo pipefail
 work=$1
@@ -16,7 +16,7 @@ check() {
 }
 
 check "$work/good.gds" "$work/good" metal1
-if [ $? -ne 0 ] || ! grep -q "^inside black-box macros, not counted: M1.b: 1$" "$work/good.txt"; then
+if [ $? -ne 0 ] || ! grep -q "^inside black-box macros, not counted: M1.b: 2$" "$work/good.txt"; then
   cat "$work/good.txt"
   echo "kit drc test: the clean layout failed, or its kit macro's violation was not set apart"
   fail=1

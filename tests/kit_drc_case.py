@@ -4,14 +4,16 @@ at x = 50 um with a halo of 5 um.
 
 usage: kit_drc_case.py OUT_GDS good|bad
 Both hold a plate across the cut, a bar that the western tile's window cuts to a sliver inside
-its halo, and a cell named as a kit macro with two bars 0.10 um apart (rule M1.b) inside it.
-The bad one places a cell with the same two bars once in each tile's core.
+its halo, and a cell named as a kit macro with two bars 0.10 um apart (rule M1.b) inside it and
+two more such bars drawn in the top cell within its outline. The bad one places a cell with
+the same two bars once in each tile's core.
 """
 import sys
 
 import klayout.db as db
 
 METAL1 = (8, 0)
+METAL2 = (10, 0)
 
 
 def two_bars(layout, name):
@@ -31,7 +33,10 @@ def main():
     shapes.insert(db.DBox(0, 0, 100, 20))
     shapes.insert(db.DBox(54.95, 30, 56, 40))
     macro = two_bars(layout, "RM_IHPSG13_case")
+    macro.shapes(layout.layer(*METAL2)).insert(db.DBox(0, 0, 10, 12))
     top.insert(db.DCellInstArray(macro.cell_index(), db.DTrans(db.DVector(30, 45))))
+    shapes.insert(db.DBox(35, 46, 36, 56))
+    shapes.insert(db.DBox(36.1, 46, 37, 56))
     if kind == "bad":
         bars = two_bars(layout, "bars")
         top.insert(db.DCellInstArray(bars.cell_index(), db.DTrans(db.DVector(20, 45))))
