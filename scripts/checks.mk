@@ -155,9 +155,31 @@ test-check-antenna-strict:
 	PATH=$(dir $(CHECK_PYTHON)):$$PATH tests/check_strict_antenna.sh $(CHECKS)/test_antenna $(KIT_CELL_GDS) \
 	  $(KIT_ANTENNA_DECK)
 
+# the kit's DRC on the top's GDS with its main rules, as a release of over 10,000 cells is held
+# to; stands in for the sign-off command's drc of the top. Four tables need more memory than the
+# machine has on the whole top, so they run in tiles. The fill tables are left out, since every
+# rule of theirs takes a fill layer and the layout has no fill, which the check verifies.
+KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_TABLES := psd cont contbar pwellblock activ thickgateox gatpoly npnsubstratetie schottkydiode latchup \
+  metal1 metaln via1 vian topvia1 topmetal1 topmetal1filler topvia2 topmetal2 topmetal2filler passiv sealring \
+  mim copperpillar pad solderbump metalslits lbe forbidden pin
+KIT_DRC_TILED := nwell nbulay offgrid angle
+kit_drc = $(CHECK_PYTHON) scripts/kit_drc.py $(1) $(2) --kit-runner $(KIT_DRC_RUNNER) --main-rules \
+  --fill-tables-out --threads 2 --timeout 7200 --work $(CHECKS)/kit_drc_$(2)/$(3)
+
+.PHONY: check-kit-drc-top test-check-kit-drc
+check-kit-drc-top:
+	$(call need,$(TOP_CHECK_GDS))
+	$(call report,{ $(call kit_drc,$(TOP_CHECK_GDS),vcu_top,whole) --jobs 4 $(KIT_DRC_TABLES:%=--table %); whole=$$?; \
+	  $(call kit_drc,$(TOP_CHECK_GDS),vcu_top,tiled) --tiles 3x2 --halo 20 --jobs 5 $(KIT_DRC_TILED:%=--table %) \
+	  && [ $$whole -eq 0 ]; },kit_drc_top)
+
+test-check-kit-drc:
+	PATH=$(dir $(CHECK_PYTHON)):$$PATH tests/check_kit_drc.sh $(CHECKS)/test_kit_drc $(KIT_DRC_RUNNER)
+
 # all of them
 .PHONY: checks test-checks
 checks: check-scan-shift-slice check-scan-shift-top check-xprop check-flat-timing check-port-skew \
-  check-channels check-scan-wire check-antenna-strict
+  check-channels check-scan-wire check-antenna-strict check-kit-drc-top
 test-checks: test-check-scan-shift test-check-xprop test-check-flat-timing test-check-port-skew \
-  test-check-channels test-check-scan-wire test-check-antenna-strict
+  test-check-channels test-check-scan-wire test-check-antenna-strict test-check-kit-drc

@@ -19,6 +19,9 @@ import sys
 import klayout.db as db
 import klayout.rdb as rdb
 
+# the kit's fill shapes, whose own rule tables check them against the drawn layers
+FILL_DATATYPE = 22
+
 
 def macro_outlines(layout, top, black_box):
     """Outlines of the black-box macros in the top cell; the walk never enters a macro, whose
@@ -163,6 +166,8 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--main-rules", action="store_true", help="leave the extra rules out")
+    parser.add_argument("--fill-tables-out", action="store_true",
+                        help="the layout must hold no fill, whose tables are then not run")
     parser.add_argument("--keep", action="store_true",
                         help="take a table's report from an earlier run in the same work folder that finished")
     parser.add_argument("--black-box", default="^RM_IHPSG13_",
@@ -189,6 +194,13 @@ def main():
     top = layout.cell(args.topcell)
     if top is None:
         sys.exit(f"kit drc: {args.gds} has no cell {args.topcell}")
+    if args.fill_tables_out:
+        fill = [info for info in layout.layer_infos() if info.datatype == FILL_DATATYPE
+                and not top.begin_shapes_rec(layout.layer(info)).at_end()]
+        if fill:
+            print(f"FAIL: fill tables left out, but the layout has fill on {' '.join(map(str, fill))}")
+            return 1
+        print(f"fill tables not run: no shape on a fill layer (datatype {FILL_DATATYPE})", flush=True)
     outlines = macro_outlines(layout, top, black_box)
     print(f"black-box macros: {len(outlines)}", flush=True)
     if columns * rows == 1:

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The kit DRC check must pass a layout cut into two tiles, with the cut's sliver in a halo
 # and two violations inside a kit macro's outline left out, count a violation in a cell placed once in
-# each tile twice, and fail a table that does not exist.
+# each tile twice, fail a table that does not exist, and fail a layout with fill whose
+# fill tables are left out.
 set -uo pipefail
 work=$1
 kit_runner=$2
@@ -10,9 +11,10 @@ mkdir -p "$work"
 fail=0
 python3 tests/kit_drc_case.py "$work/good.gds" good || exit 1
 python3 tests/kit_drc_case.py "$work/bad.gds" bad || exit 1
+python3 tests/kit_drc_case.py "$work/fill.gds" fill || exit 1
 check() {
   python3 scripts/kit_drc.py "$1" kit_drc_case --kit-runner "$kit_runner" --work "$2" --table "$3" \
-    --tiles 2x1 --halo 5 --jobs 2 --main-rules > "$2.txt" 2>&1
+    --tiles 2x1 --halo 5 --jobs 2 --main-rules --fill-tables-out > "$2.txt" 2>&1
 }
 
 check "$work/good.gds" "$work/good" metal1
@@ -35,6 +37,14 @@ status=$?
 if [ $status -eq 0 ] || ! grep -q "did not finish" "$work/missing.txt"; then
   cat "$work/missing.txt"
   echo "kit drc test: a table that did not run passed"
+  fail=1
+fi
+
+check "$work/fill.gds" "$work/fill" metal1
+status=$?
+if [ $status -eq 0 ] || ! grep -q "has fill on 8/22" "$work/fill.txt"; then
+  cat "$work/fill.txt"
+  echo "kit drc test: fill passed with the fill tables left out"
   fail=1
 fi
 

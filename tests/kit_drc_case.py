@@ -2,11 +2,11 @@
 """Writes the kit DRC check's test layouts on Metal1, 100 x 60 um, for a cut into two tiles
 at x = 50 um with a halo of 5 um.
 
-usage: kit_drc_case.py OUT_GDS good|bad
+usage: kit_drc_case.py OUT_GDS good|bad|fill
 Both hold a plate across the cut, a bar that the western tile's window cuts to a sliver inside
 its halo, and a cell named as a kit macro with two bars 0.10 um apart (rule M1.b) inside it and
 two more such bars drawn in the top cell within its outline. The bad one places a cell with
-the same two bars once in each tile's core.
+the same two bars once in each tile's core, and the fill one a Metal1 fill shape.
 """
 import sys
 
@@ -14,6 +14,7 @@ import klayout.db as db
 
 METAL1 = (8, 0)
 METAL2 = (10, 0)
+METAL1_FILL = (8, 22)
 
 
 def two_bars(layout, name):
@@ -41,6 +42,8 @@ def main():
         bars = two_bars(layout, "bars")
         top.insert(db.DCellInstArray(bars.cell_index(), db.DTrans(db.DVector(20, 45))))
         top.insert(db.DCellInstArray(bars.cell_index(), db.DTrans(db.DVector(70, 45))))
+    if kind == "fill":
+        top.shapes(layout.layer(*METAL1_FILL)).insert(db.DBox(80, 30, 82, 32))
     layout.write(out)
 
 
