@@ -537,6 +537,7 @@ Power
 Inside a slice, Metal1 rails run along the cell rows, Metal5 straps cross the SRAMs' Metal4 supply pins, and TopMetal1 straps run north and south over the whole slice.
 The TopMetal1 straps join the rails and the Metal5 straps, and they are the slice's supply pins.
 The top adds TopMetal2 straps, which run east and west over the whole die and are joined to every slice strap they cross, and TopMetal1 straps of its own in the north band.
+The TopMetal2 straps are 10 um wide, with VDD and VSS alternating every 50 um, and signal wires on TopMetal2 keep the kit's recommended 5 um from them (rule TM2.bR, for a line wider than 5 um over a run of more than 50 um), by blockages that the route step places beside each strap.
 
 VDD and VSS each enter at five TopMetal2 taps from the chip's grid, placed at fractions of the die's width.
 These ten taps are the top's only supply sources in the drop analysis.
