@@ -155,6 +155,33 @@ test-check-antenna-strict:
 	PATH=$(dir $(CHECK_PYTHON)):$$PATH tests/check_strict_antenna.sh $(CHECKS)/test_antenna $(KIT_CELL_GDS) \
 	  $(KIT_ANTENNA_DECK)
 
+# LVS of each level's GDS with the kit's KLayout deck, against a schematic written from the
+# final netlists with the kit's CDL read in place; stands in for the sign-off command's LVS
+# of the top (an hour or more at the top); Python with KLayout's module
+KIT_LVS_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/lvs/sg13g2.lvs
+KIT_CELL_CDL := $(CHECK_KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+KIT_SRAM_CDL := $(CHECK_KIT)/sg13g2_sram/cdl/$(CHECK_SRAM).cdl
+LVS_TIMEOUT ?= 10800
+# the SRAM by its pins alone: the kit's deck does not match the kit's own SRAM GDS to its own CDL
+# (cells RSC_IHPSG13_WLDRVX8 and RSC_IHPSG13_CDLYX1_DUMMY), so its inside is not compared
+LVS_OPTIONS := --cdl $(KIT_CELL_CDL) --cdl $(KIT_SRAM_CDL) --black-box $(CHECK_SRAM)
+own_lvs = $(CHECK_PYTHON) scripts/own_lvs.py $(1) $(2) $(3:%=--verilog %) $(LVS_OPTIONS) --kit-deck $(KIT_LVS_DECK) \
+  --work $(CHECKS)/lvs/$(2) --timeout $(LVS_TIMEOUT)
+
+.PHONY: check-lvs-slice check-lvs-top test-check-lvs
+check-lvs-slice: $(call written,$(SLICE_CHECK_NETLIST))
+	$(call need,$(SLICE_CHECK_GDS) $(SLICE_CHECK_NETLIST))
+	$(call report,$(call own_lvs,$(SLICE_CHECK_GDS),vcu_slice,$(SLICE_CHECK_NETLIST)),lvs_slice)
+
+check-lvs-top: $(call written,$(NETLISTS))
+	$(call need,$(TOP_CHECK_GDS) $(NETLISTS))
+	$(call report,$(call own_lvs,$(TOP_CHECK_GDS),vcu_top,$(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST)),lvs_top)
+
+test-check-lvs: $(call written,$(SLICE_CHECK_NETLIST))
+	$(call need,$(SLICE_CHECK_GDS) $(SLICE_CHECK_NETLIST))
+	PATH=$(dir $(CHECK_PYTHON)):$$PATH CHECK_TIMEOUT=$(LVS_TIMEOUT) tests/check_own_lvs.sh $(CHECKS)/test_lvs \
+	  $(SLICE_CHECK_GDS) $(SLICE_CHECK_NETLIST) $(KIT_LVS_DECK) $(LVS_OPTIONS)
+
 # the kit's DRC on the top's GDS with its main rules, as a release of over 10,000 cells is held
 # to; stands in for the sign-off command's drc of the top. Four tables need more memory than the
 # machine has on the whole top, so they run in tiles. The fill tables are left out, since every
