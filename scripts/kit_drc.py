@@ -1,13 +1,9 @@
 #!/usr/bin/env python3
 """The kit's KLayout DRC on a GDS, one rule table a run, whole or in tiles.
 
-A large die can need more memory for some tables than the machine has, so the layout may be
-cut into tiles that overlap by a halo. A marker counts in the tile whose core holds its
-centre, which leaves out the false markers that the cut itself makes at a tile's edge and
-counts a marker on a core's edge once. The halo must exceed every rule's reach.
-
-Exit status 0 only when every table ran and left no marker. A table whose report is missing
-or unreadable, a run that ends in an error or a time-out, fails the check.
+A tile overlaps its neighbours by a halo, which must exceed every rule's reach, and a marker
+counts in the tile whose core holds its centre, so the cut's own false markers at a tile's
+edge are left out.
 """
 import argparse
 import concurrent.futures

@@ -1,36 +1,10 @@
 #!/usr/bin/env python3
-"""LVS of a final GDS against a schematic written from the final gate-level netlists.
+"""LVS of a final GDS with the kit's KLayout deck, against a schematic written from the final
+gate-level netlists.
 
-The check stands in for the sign-off command's LVS where that cannot finish (the top). It
-runs the kit's own KLayout LVS deck (sg13g2.lvs) in batch mode and judges the comparison
-itself:
-
-* the schematic is a SPICE netlist written at run time from the Verilog netlists given
-  (every module in them becomes a subcircuit, the top cell's module on top). Cells that no
-  module defines come from the kit's CDL files, which are included by their path in the
-  kit, never copied; the pin order of every subcircuit is read from those files.
-* every cell and macro gets the supplies VDD and VSS of the module it stands in, as the
-  layout connects them: a CDL pin named VDD or VDDARRAY (with or without a trailing "!")
-  goes to VDD, one named VSS to VSS. Each module's subcircuit has VDD and VSS as pins.
-* physical-only cells, the kit's cells whose CDL holds no element and only supply pins
-  (fillers), are left out of the schematic. In the layout, every circuit with no device in
-  or below it (fillers, the router's via cells) is flattened into its parents as soon as
-  the netlist is extracted; its shapes keep every connection they make (the rails between
-  cells). The kit's deck would purge such circuits anyway, but one instance at a time, in
-  hours at the top.
-* a macro named with --black-box is compared by its pins alone: the schematic holds its
-  pins in the CDL's order, and both netlists have it blanked before the comparison. The
-  project names its SRAM so, since the kit's deck does not match the kit's own SRAM GDS to
-  the kit's own CDL (cells RSC_IHPSG13_WLDRVX8 and RSC_IHPSG13_CDLYX1_DUMMY inside it);
-  what lies inside a black box is not compared at all.
-* the deck is included unchanged by a small deck written into the work folder, which sets
-  the thread count, adds the two steps above once the layout's netlist is extracted, and
-  writes a summary of KLayout's cross-reference after the comparison.
-
-The check fails on any circuit, net, device, subcircuit or pin that does not match, and on
-anything that did not run to its end: a missing input, a netlist it cannot convert, a deck
-that ends in an error or a time-out, a missing or unreadable summary, a log without the
-deck's verdict, or a verdict that disagrees with the cross-reference.
+Fillers and the router's via cells hold no device and are flattened into their parents after
+extraction. A macro named with --black-box is compared by its pins alone, since the kit's
+deck does not match the kit's own SRAM layout to its own CDL.
 """
 import argparse
 import os
@@ -53,7 +27,7 @@ class NetlistError(Exception):
     pass
 
 
-# ---------------------------------------------------------------- Verilog
+# verilog netlists
 
 class Module:
     def __init__(self, name):
@@ -253,7 +227,7 @@ def name_of(token):
     return token[1:] if token.startswith("\\") else token
 
 
-# ---------------------------------------------------------------- CDL
+# the kit's cdl
 
 def read_subcircuits(paths):
     """Subcircuit name -> (pin names in order, number of elements, file), from SPICE/CDL files."""
@@ -303,7 +277,7 @@ def supply_of(pin):
 BUS_PIN = re.compile(r"^(.*)<(\d+)>$")
 
 
-# ---------------------------------------------------------------- schematic
+# schematic
 
 class Names:
     """Names that the SPICE reader takes as they are, unique without regard to case."""
@@ -503,7 +477,7 @@ def spice_line(head, words, width=100):
     return "\n".join(lines)
 
 
-# ---------------------------------------------------------------- deck
+# deck
 
 DECK = """# written by scripts/own_lvs.py: the kit's LVS deck, included unchanged, with a thread
 # count and a step after extraction before it, and a summary of the cross-reference after it
@@ -615,7 +589,7 @@ def write_deck(path, kit_deck, threads, items=40):
         handle.write(DECK.format(kit_deck=os.path.abspath(kit_deck), threads=threads, items=items))
 
 
-# ---------------------------------------------------------------- summary
+# summary and verdict
 
 KINDS = ("circuits", "nets", "devices", "subcircuits", "pins")
 
@@ -725,7 +699,7 @@ def judge(summary, out):
     return failed
 
 
-# ---------------------------------------------------------------- main
+
 
 def stop(process):
     """KLayout may not heed SIGTERM inside a long step: SIGKILL follows after 10 s."""
