@@ -165,22 +165,32 @@ LVS_TIMEOUT ?= 10800
 # the SRAM by its pins alone: the kit's deck does not match the kit's own SRAM GDS to its own CDL
 # (cells RSC_IHPSG13_WLDRVX8 and RSC_IHPSG13_CDLYX1_DUMMY), so its inside is not compared
 LVS_OPTIONS := --cdl $(KIT_CELL_CDL) --cdl $(KIT_SRAM_CDL) --black-box $(CHECK_SRAM)
-own_lvs = $(CHECK_PYTHON) scripts/own_lvs.py $(1) $(2) $(3:%=--verilog %) $(LVS_OPTIONS) --kit-deck $(KIT_LVS_DECK) \
+# The top holds the slice as a hardened block, compared by its pins as the sign-off command
+# compares a block whose own LVS has passed: the slice's own LVS (check-lvs-slice) covers its
+# inside, and the top's wires are checked not to touch its metal outside its pins.
+LVS_TOP_OPTIONS := --cdl $(KIT_CELL_CDL) --block vcu_slice=$(SLICE_CHECK_LEF) --layer-map $(CHECK_PLATFORM)/sg13g2.map
+own_lvs = $(CHECK_PYTHON) scripts/own_lvs.py $(1) $(2) $(3:%=--verilog %) $(4) --kit-deck $(KIT_LVS_DECK) \
   --work $(CHECKS)/lvs/$(2) --timeout $(LVS_TIMEOUT)
 
-.PHONY: check-lvs-slice check-lvs-top test-check-lvs
+.PHONY: check-lvs-slice check-lvs-top test-check-lvs test-check-lvs-block
 check-lvs-slice: $(call written,$(SLICE_CHECK_NETLIST))
 	$(call need,$(SLICE_CHECK_GDS) $(SLICE_CHECK_NETLIST))
-	$(call report,$(call own_lvs,$(SLICE_CHECK_GDS),vcu_slice,$(SLICE_CHECK_NETLIST)),lvs_slice)
+	$(call report,$(call own_lvs,$(SLICE_CHECK_GDS),vcu_slice,$(SLICE_CHECK_NETLIST),$(LVS_OPTIONS)),lvs_slice)
 
 check-lvs-top: $(call written,$(NETLISTS))
-	$(call need,$(TOP_CHECK_GDS) $(NETLISTS))
-	$(call report,$(call own_lvs,$(TOP_CHECK_GDS),vcu_top,$(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST)),lvs_top)
+	$(call need,$(TOP_CHECK_GDS) $(NETLISTS) $(SLICE_CHECK_LEF))
+	$(call report,$(call own_lvs,$(TOP_CHECK_GDS),vcu_top,$(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST),$(LVS_TOP_OPTIONS)),lvs_top)
 
 test-check-lvs: $(call written,$(SLICE_CHECK_NETLIST))
 	$(call need,$(SLICE_CHECK_GDS) $(SLICE_CHECK_NETLIST))
 	PATH=$(dir $(CHECK_PYTHON)):$$PATH CHECK_TIMEOUT=$(LVS_TIMEOUT) tests/check_own_lvs.sh $(CHECKS)/test_lvs \
 	  $(SLICE_CHECK_GDS) $(SLICE_CHECK_NETLIST) $(KIT_LVS_DECK) $(LVS_OPTIONS)
+
+test-check-lvs-block: $(call written,$(NETLISTS))
+	$(call need,$(TOP_CHECK_GDS) $(NETLISTS) $(SLICE_CHECK_LEF))
+	PATH=$(dir $(CHECK_PYTHON)):$$PATH CHECK_TIMEOUT=$(LVS_TIMEOUT) tests/check_own_lvs_block.sh $(CHECKS)/test_lvs_block \
+	  $(TOP_CHECK_GDS) vcu_top $(TOP_CHECK_NETLIST) vcu_slice $(SLICE_CHECK_NETLIST) $(SLICE_CHECK_LEF) \
+	  $(CHECK_PLATFORM)/sg13g2.map --cdl $(KIT_CELL_CDL) --kit-deck $(KIT_LVS_DECK)
 
 # the kit's DRC on the top's GDS with its main rules, as a release of over 10,000 cells is held
 # to; stands in for the sign-off command's drc of the top. Four tables need more memory than the

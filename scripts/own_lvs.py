@@ -5,6 +5,11 @@ gate-level netlists.
 Fillers and the router's via cells hold no device and are flattened into their parents after
 extraction. A macro named with --black-box is compared by its pins alone, since the kit's
 deck does not match the kit's own SRAM layout to its own CDL.
+
+A hardened block named with --block, whose own LVS is run apart, is compared by its pins too:
+in a copy of the GDS its cell is cut down to the pin shapes of its abstract (LEF), which must
+be the GDS's pin shapes, and every wire of the level above is first checked not to touch the
+block's own metal outside those pins (a short into the block).
 """
 import argparse
 import os
@@ -303,7 +308,7 @@ class Names:
         return candidate
 
 
-def write_schematic(verilog, top, cdl_paths, out, black_boxes=()):
+def write_schematic(verilog, top, cdl_paths, out, black_boxes=(), blocks=()):
     kit = read_subcircuits(cdl_paths)
     fillers = physical_only(kit)
     for name in black_boxes:
@@ -311,6 +316,9 @@ def write_schematic(verilog, top, cdl_paths, out, black_boxes=()):
             raise NetlistError("black box %s is in no CDL given" % name)
     if top not in verilog.modules:
         raise NetlistError("no module %s in the netlists" % top)
+    for name in blocks:
+        if name not in verilog.modules:
+            raise NetlistError("block %s is in no netlist given" % name)
     # modules used, top first, each once
     order, seen, stack = [], set(), [top]
     while stack:
@@ -319,6 +327,8 @@ def write_schematic(verilog, top, cdl_paths, out, black_boxes=()):
             continue
         seen.add(name)
         order.append(name)
+        if name in blocks:
+            continue
         for master, _, _ in verilog.modules[name].instances:
             if master in verilog.modules:
                 stack.append(master)
@@ -339,7 +349,7 @@ def write_schematic(verilog, top, cdl_paths, out, black_boxes=()):
     counts = {"instances": 0, "fillers": 0, "constants": 0, "open pins": 0, "assigns": 0}
     lines = ["* schematic written by scripts/own_lvs.py from %s" % ", ".join(verilog.paths),
              "* top cell %s; the kit's cells and macros from the kit's CDL" % top]
-    used = {master for name in order for master, _, _ in verilog.modules[name].instances
+    used = {master for name in order if name not in blocks for master, _, _ in verilog.modules[name].instances
             if master in kit and master not in headers}
     for path in cdl_paths:
         if any(kit[master][2] == path for master in used if master not in black_boxes):
@@ -350,6 +360,12 @@ def write_schematic(verilog, top, cdl_paths, out, black_boxes=()):
         lines.append(".ENDS " + name)
     for name in order:
         module = verilog.modules[name]
+        if name in blocks:
+            lines.append("")
+            lines.append("* %s: a hardened block, pins only; compared as a black box" % name)
+            lines.append(spice_line(".SUBCKT " + name, headers[name]))
+            lines.append(".ENDS " + name)
+            continue
         names = Names(headers[name])
         instance_names = Names()
         # nets joined by assigns become one net, named after a port where there is one
@@ -460,7 +476,7 @@ def write_schematic(verilog, top, cdl_paths, out, black_boxes=()):
         lines.extend(body)
         lines.append(".ENDS " + name)
     lines.append("")
-    counts["black boxes"] = sorted(used & set(black_boxes))
+    counts["black boxes"] = sorted(used & set(black_boxes)) + sorted(set(order) & set(blocks))
     with open(out, "w") as handle:
         handle.write("\n".join(lines))
     return counts
@@ -493,8 +509,35 @@ threads({threads})
 # netlists at the same point, before the kit's deck aligns and compares them.
 $own_flattened = nil
 def netlist
+  if $own_flattened.nil?
+    # a hardened block's pin of several shapes is one net inside the block
+    ($own_implicit || "").split(",").each do |entry|
+      cell, label = entry.split(":", 2)
+      connect_implicit(cell, label)
+    end
+  end
   nl = super
   if $own_flattened.nil?
+    # In deep mode the deck draws a p-well over the whole extent of every cell, so a block
+    # cut down to its pins gets one more pin, its p-well, with no label. The block's own LVS
+    # ties its p-well to VSS through its taps: that pin's net is joined to VSS.
+    $own_substrate = []
+    ($own_blocks || "").split(",").each do |name|
+      c = nl.circuit_by_name(name)
+      if c.nil?
+        $own_substrate << [name, "missing"]
+        next
+      end
+      unnamed = c.each_pin.to_a.select {{ |p| n = c.net_for_pin(p); n && n.name.to_s.empty? }}
+      vss = c.net_by_name("VSS")
+      if unnamed.size == 1 && vss
+        # joining takes the p-well's pin off and joins the nets on it in the parents too
+        c.join_nets(vss, c.net_for_pin(unnamed[0]))
+        $own_substrate << [name, "joined"]
+      else
+        $own_substrate << [name, "#{{unnamed.size}} unnamed pins#{{vss ? '' : ', no VSS'}}"]
+      end
+    end
     $own_blanked = []
     ($own_black_boxes || "").split(",").each do |name|
       found = [nl, schematic].collect do |side|
@@ -530,6 +573,7 @@ own_out = File.open($own_summary + ".part", "w")
 own_out.puts("verdict\\t#{{defined?(success) ? success.inspect : 'none'}}")
 own_out.puts("flattened\\t#{{($own_flattened || [-1, -1]).join("\\t")}}")
 ($own_blanked || []).each {{ |b| own_out.puts("blackbox\\t#{{b.join("\\t")}}") }}
+($own_substrate || []).each {{ |b| own_out.puts("substrate\\t#{{b.join("\\t")}}") }}
 [["layout", netlist], ["schematic", schematic]].each do |side, nl|
   next if nl.nil?
   multiples = {{}}
@@ -603,6 +647,8 @@ def read_summary(path, log):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "verdict":
                 summary["verdict"] = fields[1]
+            elif fields[0] == "substrate":
+                summary.setdefault("substrate", []).append((fields[1], fields[2]))
             elif fields[0] == "blackbox":
                 summary.setdefault("black boxes", []).append((fields[1], int(fields[2]), int(fields[3])))
             elif fields[0] == "flattened":
@@ -661,6 +707,11 @@ def judge(summary, out):
         if layout_count != 1 or schematic_count != 1:
             out("black box %s was not blanked once on each side" % name)
             failed = True
+    for name, state in summary.get("substrate", []):
+        out("block      %s: p-well pin %s" % (name, state))
+        if state != "joined":
+            out("block %s: its p-well pin could not be told apart" % name)
+            failed = True
     flattened = summary.get("flattened", [-1, -1])
     if flattened[0] < 0:
         out("the step after extraction did not run")
@@ -701,6 +752,149 @@ def judge(summary, out):
 
 
 
+# hardened blocks in the layout
+
+def read_layer_map(path):
+    """Layer name to (drawing, pin, label) GDS layer and datatype, from the platform's map."""
+    layers = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 4 or line.startswith("#"):
+                continue
+            name, purposes, number, datatype = fields
+            if name == "NAME" and purposes.endswith("/PIN"):
+                layers.setdefault(purposes[:-4], {})["label"] = (int(number), int(datatype))
+                continue
+            purposes = purposes.split(",")
+            if "NET" in purposes:
+                layers.setdefault(name, {})["drawing"] = (int(number), int(datatype))
+            elif "LEFPIN" in purposes:
+                layers.setdefault(name, {})["pin"] = (int(number), int(datatype))
+    complete = {name: entry for name, entry in layers.items() if len(entry) == 3}
+    if not complete:
+        raise NetlistError("%s names no layer with drawing, pin and label purposes" % path)
+    return complete
+
+
+def read_lef_pins(path, macro):
+    """Pin name to a list of (layer, x1, y1, x2, y2) in um, from one macro of a LEF."""
+    pins = {}
+    found = False
+    with open(path) as handle:
+        words = handle.read().split()
+    i = 0
+    while i < len(words):
+        if words[i] == "MACRO" and words[i + 1] == macro:
+            found = True
+            i += 2
+            break
+        i += 1
+    if not found:
+        raise NetlistError("%s has no macro %s" % (path, macro))
+    pin = layer = None
+    while i < len(words):
+        word = words[i]
+        if word == "END" and words[i + 1] == macro:
+            break
+        if word == "PIN":
+            pin = words[i + 1]
+            pins[pin] = []
+            i += 2
+            continue
+        if word == "OBS":
+            pin = None
+        if word == "END" and pin is not None and words[i + 1] == pin:
+            pin = None
+        if word == "LAYER" and pin is not None:
+            layer = words[i + 1]
+        if word == "ORIGIN" and words[i + 1:i + 3] != ["0", "0"]:
+            raise NetlistError("%s: macro %s has an origin off 0 0" % (path, macro))
+        if word == "RECT" and pin is not None:
+            pins[pin].append((layer,) + tuple(float(x) for x in words[i + 1:i + 5]))
+            i += 5
+            continue
+        if word == "POLYGON" and pin is not None:
+            raise NetlistError("%s: pin %s of %s is a polygon, which this check does not read" % (path, pin, macro))
+        i += 1
+    if not pins:
+        raise NetlistError("%s: macro %s has no pins" % (path, macro))
+    return pins
+
+
+def prepare_blocks(gds, topcell, blocks, out):
+    """Writes a copy of the GDS with each block cut down to its LEF pins, labelled on every
+    shape. Returns the labels with more than one shape, by block, and the shorts found."""
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(gds)
+    top = layout.cell(topcell)
+    if top is None:
+        raise NetlistError("%s has no cell %s" % (gds, topcell))
+    layers = blocks["layers"]
+    index = {name: {purpose: layout.layer(*entry) for purpose, entry in entry_of.items()}
+             for name, entry_of in layers.items()}
+    implicit = []
+    shorts = []
+    cut = []
+    for block, lef in blocks["cells"]:
+        cell = layout.cell(block)
+        if cell is None:
+            raise NetlistError("%s has no cell %s" % (gds, block))
+        placements = [inst.cplx_trans for inst in top.each_inst() if inst.cell_index == cell.cell_index()]
+        if not placements:
+            raise NetlistError("block %s is not placed in %s" % (block, topcell))
+        pins = read_lef_pins(lef, block)
+        dbu = layout.dbu
+        boxes = {}
+        for pin, rects in pins.items():
+            for layer, x1, y1, x2, y2 in rects:
+                if layer not in index:
+                    raise NetlistError("%s: pin %s of %s on layer %s, which the map lacks" % (lef, pin, block, layer))
+                box = kdb.Box(round(x1 / dbu), round(y1 / dbu), round(x2 / dbu), round(y2 / dbu))
+                boxes.setdefault(layer, []).append((pin, box))
+        for layer, layer_index in index.items():
+            lef_region = kdb.Region([box for _, box in boxes.get(layer, [])])
+            gds_region = kdb.Region(cell.shapes(layer_index["pin"]))
+            if not (lef_region ^ gds_region).is_empty():
+                raise NetlistError("block %s: its LEF's pins on %s are not its GDS's pin shapes" % (block, layer))
+            # the level above's shapes over each placement, the block's own left out, and the
+            # block's shapes under them: the block's inside is read only where something lies above
+            for trans in placements:
+                area = cell.bbox().transformed(trans)
+                above = kdb.Region([shape.polygon for shape in top.shapes(layer_index["drawing"]).each_overlapping(area) if shape.polygon])
+                for inst in top.each_overlapping_inst(area):
+                    if inst.cell_index != cell.cell_index():
+                        above.insert(kdb.Region(inst.cell.begin_shapes_rec(layer_index["drawing"])).transformed(inst.cplx_trans))
+                above = above.transformed(trans.inverted()).merged()
+                if above.is_empty():
+                    continue
+                below = kdb.Region()
+                for polygon in above.each():
+                    below.insert(kdb.Region(cell.begin_shapes_rec_overlapping(layer_index["drawing"], polygon.bbox())))
+                hits = above & (below - lef_region)
+                for polygon in hits.transformed(trans).each():
+                    shorts.append((block, layer, polygon.bbox().to_dtype(dbu)))
+        cut.append((cell, boxes))
+        counts = {}
+        for layer, entries in boxes.items():
+            for pin, _ in entries:
+                counts[pin] = counts.get(pin, 0) + 1
+        implicit.extend("%s:%s" % (block, pin) for pin, n in sorted(counts.items()) if n > 1)
+    for cell, boxes in cut:
+        cell.clear()
+        for layer, entries in boxes.items():
+            for pin, box in entries:
+                cell.shapes(index[layer]["drawing"]).insert(box)
+                cell.shapes(index[layer]["pin"]).insert(box)
+                cell.shapes(index[layer]["label"]).insert(kdb.Text(pin, kdb.Trans(box.center().x, box.center().y)))
+    orphans = [c.cell_index() for c in layout.each_cell() if c.parent_cells() == 0 and c.cell_index() != top.cell_index()]
+    for orphan in orphans:
+        layout.delete_cell(orphan)
+    layout.write(out)
+    return implicit, shorts
+
+
 def stop(process):
     """KLayout may not heed SIGTERM inside a long step: SIGKILL follows after 10 s."""
     os.killpg(process.pid, signal.SIGTERM)
@@ -725,6 +919,9 @@ def main():
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--black-box", action="append", default=[], metavar="CELL",
                         help="a macro of the kit compared by its pins alone")
+    parser.add_argument("--block", action="append", default=[], metavar="CELL=LEF",
+                        help="a hardened block compared by its pins, its cell cut down to the LEF's pins")
+    parser.add_argument("--layer-map", help="the platform's GDS layer map, for --block")
     parser.add_argument("--report-only", action="store_true", help="judge an earlier run in the work folder")
     args = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -752,19 +949,46 @@ def main():
                 if os.path.exists(path):
                     os.remove(path)
             verilog = Verilog(args.verilog)
-            counts = write_schematic(verilog, args.topcell, args.cdl, schematic, args.black_box)
+            blocks = [entry.split("=", 1) for entry in args.block]
+            if any(len(entry) != 2 for entry in blocks):
+                raise NetlistError("--block takes CELL=LEF")
+            counts = write_schematic(verilog, args.topcell, args.cdl, schematic, args.black_box,
+                                     [cell for cell, _ in blocks])
             print("schematic  %d instances, %d fillers left out, %d open pins, %d constants, %d assigns: %s"
                   % (counts["instances"], counts["fillers"], counts["open pins"], counts["constants"],
                      counts["assigns"], schematic))
             for cell in counts["black boxes"]:
                 print("black box  %s: pins only, in layout and schematic" % cell)
+            layout_path = os.path.abspath(args.gds)
+            implicit = []
+            if blocks:
+                if not args.layer_map or not os.path.isfile(args.layer_map):
+                    raise NetlistError("--block needs --layer-map with an existing file")
+                for _, lef in blocks:
+                    if not os.path.isfile(lef):
+                        raise NetlistError("%s does not exist" % lef)
+                layout_path = os.path.join(args.work, "blocks_cut.gds")
+                start = time.time()
+                implicit, shorts = prepare_blocks(args.gds, args.topcell,
+                                                  {"cells": blocks, "layers": read_layer_map(args.layer_map)},
+                                                  layout_path)
+                print("blocks     %s cut down to their pins in %.0f s: %s"
+                      % (", ".join(cell for cell, _ in blocks), time.time() - start, layout_path))
+                print("shorts     %d shapes of the level above touch a block's metal outside its pins" % len(shorts))
+                for block, layer, box in shorts[:20]:
+                    print("  short into %s on %s at %s" % (block, layer, box))
+                if shorts:
+                    print("%s: FAIL" % name)
+                    return 1
             write_deck(deck, args.kit_deck, args.threads)
             command = [args.klayout, "-b", "-r", deck,
-                       "-rd", "input=%s" % os.path.abspath(args.gds), "-rd", "topcell=%s" % args.topcell,
+                       "-rd", "input=%s" % layout_path, "-rd", "topcell=%s" % args.topcell,
                        "-rd", "schematic=%s" % schematic, "-rd", "report=%s" % report,
                        "-rd", "log=%s" % log, "-rd", "target_netlist=%s" % extracted,
                        "-rd", "run_mode=%s" % args.mode, "-rd", "own_summary=%s" % summary_path,
-                       "-rd", "own_black_boxes=%s" % ",".join(args.black_box)]
+                       "-rd", "own_black_boxes=%s" % ",".join(args.black_box + [cell for cell, _ in blocks]),
+                       "-rd", "own_implicit=%s" % ",".join(implicit),
+                       "-rd", "own_blocks=%s" % ",".join(cell for cell, _ in blocks)]
             start = time.time()
             with open(out_log, "w") as handle:
                 process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
@@ -791,7 +1015,12 @@ def main():
         print("%s: FAIL (did not run to its end)" % name)
         return 2
     failed = judge(summary, print)
-    missing = set(args.black_box) - {name for name, _, _ in summary.get("black boxes", [])}
+    missing = set(args.black_box) | {entry.split("=", 1)[0] for entry in args.block}
+    missing -= {name for name, _, _ in summary.get("black boxes", [])}
+    unread = {entry.split("=", 1)[0] for entry in args.block} - {name for name, _ in summary.get("substrate", [])}
+    if unread:
+        print("blocks whose p-well pin the deck did not report: %s" % " ".join(sorted(unread)))
+        failed = True
     if missing:
         print("black boxes not blanked: %s" % " ".join(sorted(missing)))
         failed = True
