@@ -9,7 +9,8 @@ deck does not match the kit's own SRAM layout to its own CDL.
 A hardened block named with --block, whose own LVS is run apart, is compared by its pins too:
 in a copy of the GDS its cell is cut down to the pin shapes of its abstract (LEF), which must
 be the GDS's pin shapes, and every wire of the level above is first checked not to touch the
-block's own metal outside those pins (a short into the block).
+block's own metal outside those pins, nor any via of the level above to land on that metal
+(a short into the block).
 """
 import argparse
 import os
@@ -531,9 +532,21 @@ def netlist
       unnamed = c.each_pin.to_a.select {{ |p| n = c.net_for_pin(p); n && n.name.to_s.empty? }}
       vss = c.net_by_name("VSS")
       if unnamed.size == 1 && vss
+        # The join would hide a VSS pin that the level above leaves open, since the p-well
+        # around the block is VSS through the level above's own taps: first each placement's
+        # VSS pins must be on the net of its p-well pin.
+        vss_ids = vss.each_pin.collect {{ |r| r.pin.id }}
+        well_id = unnamed[0].id
+        open = []
+        c.each_ref do |s|
+          well = s.net_for_pin(well_id)
+          same = !vss_ids.empty? && !well.nil? &&
+                 vss_ids.all? {{ |id| n = s.net_for_pin(id); !n.nil? && n.expanded_name == well.expanded_name }}
+          open << "#{{s.circuit.name}}/#{{s.expanded_name}}" unless same
+        end
         # joining takes the p-well's pin off and joins the nets on it in the parents too
         c.join_nets(vss, c.net_for_pin(unnamed[0]))
-        $own_substrate << [name, "joined"]
+        $own_substrate << [name, open.empty? ? "joined" : "joined, but VSS open at #{{open.join(' ')}}"]
       else
         $own_substrate << [name, "#{{unnamed.size}} unnamed pins#{{vss ? '' : ', no VSS'}}"]
       end
@@ -695,7 +708,8 @@ def judge(summary, out):
             bad.append("circuit %s / %s: %s" % (layout, schematic, status))
     counts = dict(summary["counts"])
     counts.update(status_counts)
-    failed = False
+    failed = False  # by the steps around the comparison
+    mismatched = False  # by the cross-reference
     layout = summary["netlists"]["layout"]
     schematic = summary["netlists"]["schematic"]
     out("circuits   layout %d, schematic %d, pairs %d" % (layout[0], schematic[0], len(summary["circuits"])))
@@ -709,7 +723,10 @@ def judge(summary, out):
             failed = True
     for name, state in summary.get("substrate", []):
         out("block      %s: p-well pin %s" % (name, state))
-        if state != "joined":
+        if state.startswith("joined, but VSS open"):
+            out("block %s: a placement's VSS pins are not on the net of the p-well around it" % name)
+            failed = True
+        elif state != "joined":
             out("block %s: its p-well pin could not be told apart" % name)
             failed = True
     flattened = summary.get("flattened", [-1, -1])
@@ -726,7 +743,7 @@ def judge(summary, out):
                     if k == kind and s not in ("Match", "MatchWithWarning", "Mismatch", "NoMatch", "Skipped"))
         out("%-12s %9d %9d %9d %9d %9d" % (kind, *row) + ("   other %d" % other if other else ""))
         if sum(row[2:]) or other:
-            failed = True
+            mismatched = True
     for item in summary["items"]:
         out("  %s: %s %s, layout %s, schematic %s" % tuple(item[:5]))
     for line in bad[:20]:
@@ -735,17 +752,17 @@ def judge(summary, out):
         out("no circuit was compared")
         failed = True
     if bad:
-        failed = True
+        mismatched = True
     kit = summary["kit"]
     verdict = summary["verdict"] == "true"
     out("kit deck's verdict: %s" % ("netlists match" if kit else "netlists don't match"))
     if kit != verdict:
         out("the deck's log and its result disagree (%s)" % summary["verdict"])
         failed = True
-    if kit == failed:  # a match with mismatches counted, or a mismatch with none
+    if kit == mismatched:  # a match with mismatches counted, or a mismatch with none
         out("the deck's verdict and the cross-reference disagree")
         failed = True
-    if not kit:
+    if not kit or mismatched:
         failed = True
     return failed
 
@@ -775,6 +792,31 @@ def read_layer_map(path):
     if not complete:
         raise NetlistError("%s names no layer with drawing, pin and label purposes" % path)
     return complete
+
+
+def read_via_layers(path, metals):
+    """Cut layer name to ((layer, datatype), lower metal, upper metal), from the platform's map,
+    which lists the layers from the bottom up: a cut joins the metals named just before and
+    after it."""
+    order = []
+    cuts = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 4 or line.startswith("#"):
+                continue
+            name, purposes = fields[0], fields[1].split(",")
+            if name in metals and name not in order:
+                order.append(name)
+            elif purposes == ["VIA"]:
+                cuts[name] = ((int(fields[2]), int(fields[3])), len(order))
+    vias = {}
+    for name, (entry, below) in cuts.items():
+        if 0 < below < len(order):
+            vias[name] = (entry, order[below - 1], order[below])
+    if not vias:
+        raise NetlistError("%s names no cut layer between two metals" % path)
+    return vias
 
 
 def read_lef_pins(path, macro):
@@ -832,6 +874,7 @@ def prepare_blocks(gds, topcell, blocks, out):
     if top is None:
         raise NetlistError("%s has no cell %s" % (gds, topcell))
     layers = blocks["layers"]
+    vias = blocks["vias"]
     index = {name: {purpose: layout.layer(*entry) for purpose, entry in entry_of.items()}
              for name, entry_of in layers.items()}
     implicit = []
@@ -853,28 +896,47 @@ def prepare_blocks(gds, topcell, blocks, out):
                     raise NetlistError("%s: pin %s of %s on layer %s, which the map lacks" % (lef, pin, block, layer))
                 box = kdb.Box(round(x1 / dbu), round(y1 / dbu), round(x2 / dbu), round(y2 / dbu))
                 boxes.setdefault(layer, []).append((pin, box))
+        lef_regions = {}
         for layer, layer_index in index.items():
-            lef_region = kdb.Region([box for _, box in boxes.get(layer, [])])
+            lef_regions[layer] = kdb.Region([box for _, box in boxes.get(layer, [])])
             gds_region = kdb.Region(cell.shapes(layer_index["pin"]))
-            if not (lef_region ^ gds_region).is_empty():
+            if not (lef_regions[layer] ^ gds_region).is_empty():
                 raise NetlistError("block %s: its LEF's pins on %s are not its GDS's pin shapes" % (block, layer))
-            # the level above's shapes over each placement, the block's own left out, and the
-            # block's shapes under them: the block's inside is read only where something lies above
-            for trans in placements:
-                area = cell.bbox().transformed(trans)
-                above = kdb.Region([shape.polygon for shape in top.shapes(layer_index["drawing"]).each_overlapping(area) if shape.polygon])
-                for inst in top.each_overlapping_inst(area):
-                    if inst.cell_index != cell.cell_index():
-                        above.insert(kdb.Region(inst.cell.begin_shapes_rec(layer_index["drawing"])).transformed(inst.cplx_trans))
-                above = above.transformed(trans.inverted()).merged()
-                if above.is_empty():
+
+        def above(layer_number, trans, area):
+            """The level above's shapes on a layer over one placement, in the block's frame,
+            the block's own left out."""
+            region = kdb.Region([shape.polygon for shape in top.shapes(layer_number).each_overlapping(area) if shape.polygon])
+            for inst in top.each_overlapping_inst(area):
+                if inst.cell_index != cell.cell_index():
+                    region.insert(kdb.Region(inst.cell.begin_shapes_rec(layer_number)).transformed(inst.cplx_trans))
+            return region.transformed(trans.inverted()).merged()
+
+        def inside(layer, region):
+            """The block's own metal on a layer under a region, its pins left out: the block's
+            inside is read only where something lies above."""
+            below = kdb.Region()
+            for polygon in region.each():
+                below.insert(kdb.Region(cell.begin_shapes_rec_overlapping(index[layer]["drawing"], polygon.bbox())))
+            return below - lef_regions[layer]
+
+        for trans in placements:
+            area = cell.bbox().transformed(trans)
+            # a wire of the level above on the block's metal
+            for layer, layer_index in index.items():
+                wires = above(layer_index["drawing"], trans, area)
+                if wires.is_empty():
                     continue
-                below = kdb.Region()
-                for polygon in above.each():
-                    below.insert(kdb.Region(cell.begin_shapes_rec_overlapping(layer_index["drawing"], polygon.bbox())))
-                hits = above & (below - lef_region)
-                for polygon in hits.transformed(trans).each():
+                for polygon in (wires & inside(layer, wires)).transformed(trans).each():
                     shorts.append((block, layer, polygon.bbox().to_dtype(dbu)))
+            # a via of the level above on the block's metal below or above it
+            for via, (entry, lower, upper) in vias.items():
+                cuts = above(layout.layer(*entry), trans, area)
+                if cuts.is_empty():
+                    continue
+                for metal in (lower, upper):
+                    for polygon in (cuts & inside(metal, cuts)).transformed(trans).each():
+                        shorts.append((block, "%s to %s" % (via, metal), polygon.bbox().to_dtype(dbu)))
         cut.append((cell, boxes))
         counts = {}
         for layer, entries in boxes.items():
@@ -968,13 +1030,15 @@ def main():
                     if not os.path.isfile(lef):
                         raise NetlistError("%s does not exist" % lef)
                 layout_path = os.path.join(args.work, "blocks_cut.gds")
+                layers = read_layer_map(args.layer_map)
                 start = time.time()
                 implicit, shorts = prepare_blocks(args.gds, args.topcell,
-                                                  {"cells": blocks, "layers": read_layer_map(args.layer_map)},
+                                                  {"cells": blocks, "layers": layers,
+                                                   "vias": read_via_layers(args.layer_map, layers)},
                                                   layout_path)
                 print("blocks     %s cut down to their pins in %.0f s: %s"
                       % (", ".join(cell for cell, _ in blocks), time.time() - start, layout_path))
-                print("shorts     %d shapes of the level above touch a block's metal outside its pins" % len(shorts))
+                print("shorts     %d wires or vias of the level above touch a block's metal outside its pins" % len(shorts))
                 for block, layer, box in shorts[:20]:
                     print("  short into %s on %s at %s" % (block, layer, box))
                 if shorts:

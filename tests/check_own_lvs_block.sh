@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # The own LVS check's reading of a hardened block must fail the top against its netlist with
-# the nets of two of one block instance's pins swapped; a top whose layout has a wire of its
-# own over the block's metal (a short into the block); and a block whose LEF pins are not its
-# GDS's pin shapes. It must fail, as not run, without the platform's layer map. All but the
-# first end before the kit's deck runs. The passing case is the check of the top (make
+# the nets of two of one block instance's pins swapped; a top whose layout has a wire or a via
+# of its own on the block's metal (a short into the block); a top that leaves one block
+# instance's VSS pin open; and a block whose LEF pins are not its GDS's pin shapes. It must
+# fail, as not run, without the platform's layer map. The swap and the open VSS pin run the
+# kit's deck; the others end before it. The passing case is the check of the top (make
 # check-lvs-top).
 set -uo pipefail
 work=$1
@@ -43,6 +44,17 @@ expect swapped $? 1 "circuit $top / ${top^^}: (NoMatch|Mismatch)"
 python3 tests/lvs_block_case.py short "$gds" "$top" "$block" 50 0 "$work/short.gds" || exit 1
 lvs "$work/short.gds" "$top_netlist" "$lef" "--layer-map $layer_map" short
 expect short $? 1 "short into $block on Metal4"
+
+# a via of the level above (TopVia1) in the top cell on a Metal5 wire inside the block
+python3 tests/lvs_block_case.py short "$gds" "$top" "$block" 125 0 "$work/viashort.gds" 67 0 || exit 1
+lvs "$work/viashort.gds" "$top_netlist" "$lef" "--layer-map $layer_map" viashort
+expect viashort $? 1 "short into $block on TopVia1 to Metal5"
+
+# the top's vias onto the TopMetal1 VSS pins of the first block instance taken out: the pin is
+# open at the top, which joining the block's p-well to VSS would otherwise hide
+python3 tests/lvs_block_case.py open "$gds" "$top" "$block" "$lef" TopMetal1 126 "$work/open.gds" || exit 1
+lvs "$work/open.gds" "$top_netlist" "$lef" "--layer-map $layer_map" open
+expect open $? 1 "VSS open at $top/"
 
 # one pin rectangle of the LEF moved by 1 um
 python3 tests/lvs_block_case.py pin "$lef" "$work/moved.lef" || exit 1
