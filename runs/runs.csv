@@ -35,3 +35,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,vcu_top,signoff,,,,0,,431918,whole run again with patience 4 and the main rules: 18 checks passed (gatesim 22 of 22) by the landing; drc and lvs held over four hours in the step that holds the GDS to the database
 016,vcu_top,signoff,0.618,0.000,0.075,0,0,,TopMetal2 signals kept 5 um off the straps (TM2.bR 6 to 0); every check but drc lvs and the record passes (whole run and apart); own kit DRC 34 tables no marker outside the SRAM; own LVS as in the record
 017,vcu_top,signoff,,,,,0,,command drc and lvs alone: not ended after 4 h 25 min; own LVS top with the slice as a block matches (55 circuits 18349 nets); kit DRC 30 whole and 4 tiled tables no marker outside the SRAM
+018,vcu_top,signoff,,,,,,,command drc and lvs a fifth time (whole run and alone): not ended after 5 h 5 min; 23 other checks passed in the whole run; own LVS now fails an open slice VSS pin and a top via on slice metal; top matches
