@@ -41,7 +41,7 @@ $(eval $(call top_stage,4_cts,$(FLOW_DIR)/vcu_top/clock.tcl,4_cts,\
 # the slice cell of the top's GDS is the routed slice's own
 $(eval $(call top_stage,6_final,$(FLOW_DIR)/vcu_top/route.tcl,5_route,\
   $(TOP_BUILD)/4_cts.odb $(TOP_SDCS) $(FLOW_DIR)/vcu_top/route.tcl $(FLOW_DIR)/vcu_top/antenna.tcl \
-  $(TOP_SETUP) $(SLICE_BUILD)/6_final.gds))
+  $(TOP_SETUP) $(SLICE_BUILD)/6_final.gds scripts/gds_cells_once.py))
 
 $(TOP_BUILD)/stamps/6_final.sha: top-slice-gds
 
@@ -54,7 +54,7 @@ top-slice-gds: $(SLICE_VIEWS)/vcu_slice.lef
 TOP_ECO_SIGNOFF ?= build/signoff/vcu_top
 $(eval $(call top_stage,6_eco,$(FLOW_DIR)/vcu_top/eco.tcl,6_eco,\
   $(TOP_BUILD)/6_final.odb $(TOP_SDCS) $(FLOW_DIR)/vcu_top/eco.tcl $(FLOW_DIR)/vcu_top/antenna.tcl $(TOP_SETUP) \
-  $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef))
+  scripts/gds_cells_once.py $(SLICE_BUILD)/6_final.gds $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef))
 
 $(TOP_BUILD)/6_eco.odb: top_env += ECO_SPEF=$(TOP_ECO_SIGNOFF)/parasitics
 
