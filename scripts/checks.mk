@@ -155,6 +155,11 @@ test-check-antenna-strict:
 	PATH=$(dir $(CHECK_PYTHON)):$$PATH tests/check_strict_antenna.sh $(CHECKS)/test_antenna $(KIT_CELL_GDS) \
 	  $(KIT_ANTENNA_DECK)
 
+# the flow's step that keeps one copy of each cell a block's GDS also holds, on small layouts
+.PHONY: test-gds-cells-once
+test-gds-cells-once:
+	CHECK_PYTHON=$(CHECK_PYTHON) tests/check_gds_cells_once.sh
+
 # LVS of each level's GDS with the kit's KLayout deck, against a schematic written from the
 # final netlists with the kit's CDL read in place; stands in for the sign-off command's LVS
 # of the top (an hour or more at the top); Python with KLayout's module
@@ -219,4 +224,4 @@ test-check-kit-drc:
 checks: check-scan-shift-slice check-scan-shift-top check-xprop check-flat-timing check-port-skew \
   check-channels check-scan-wire check-antenna-strict check-kit-drc-top
 test-checks: test-check-scan-shift test-check-xprop test-check-flat-timing test-check-port-skew \
-  test-check-channels test-check-scan-wire test-check-antenna-strict test-check-kit-drc
+  test-check-channels test-check-scan-wire test-check-antenna-strict test-check-kit-drc test-gds-cells-once

@@ -63,22 +63,27 @@ def keep_one_copy(cell, ref):
     groups.append(("instances", collections.Counter(key for key, _ in items),
                    collections.Counter(inst_key(inst) for inst in ref.each_inst()), items))
 
-    copies = set()
-    for _, have, want, _ in groups:
+    def multiple(have, want):
+        """The whole number of copies of want that have is, or None."""
         if set(have) != set(want):
-            copies.add(None)
-            continue
-        for key, count in want.items():
-            copies.add(have[key] // count if have[key] % count == 0 else None)
-    if len(copies) > 1 or None in copies:
+            return None
+        counts = {have[key] // count if have[key] % count == 0 else None for key, count in want.items()}
+        return counts.pop() if len(counts) == 1 else None
+
+    found = [(name, multiple(have, want), have, want) for name, have, want, _ in groups if have or want]
+    copies = collections.Counter(n for _, n, _, _ in found)
+    if None in copies or len(copies) > 1:
+        usual = max((n for n in copies if n is not None), key=lambda n: copies[n], default=None)
         out = []
-        for name, have, want, _ in groups:
-            if have != want:
+        for name, n, have, want in found:
+            if n is None or n != usual:
                 extra, missing = have - want, want - have
-                example = next(iter(extra or missing))
-                out.append(f"{name}: {sum(have.values())} here against {sum(want.values())} in the block"
+                example = next(iter(extra or missing or want))
+                out.append(f"{name}: {sum(have.values())} here against {sum(want.values())} in the block, "
+                           f"{'not a whole number of copies' if n is None else str(n) + ' copies'}"
+                           f"{'' if usual is None else ' where the rest is ' + str(usual)}"
                            f" (e.g. {example if isinstance(example, str) else example[1]})")
-        return None, 0, 0, out or ["its layers and instances are held in different numbers of copies"]
+        return None, 0, 0, out
     removed = [0, 0]
     for name, _, want, items in groups:
         left = dict(want)
@@ -88,7 +93,7 @@ def keep_one_copy(cell, ref):
             else:
                 item.delete()
                 removed[name == "instances"] += 1
-    return (copies.pop() if copies else 1), removed[0], removed[1], []
+    return (next(iter(copies)) if copies else 1), removed[0], removed[1], []
 
 
 def main():
@@ -117,7 +122,7 @@ def main():
 
     shapes_removed = insts_removed = checked = 0
     copies = collections.Counter()
-    failures = []
+    failures, details = [], []
     for cell in layout.each_cell():
         ref = refs.get(cell.name)
         if ref is None:
@@ -127,8 +132,9 @@ def main():
         copies[n] += 1
         shapes_removed += shapes
         insts_removed += insts
-        for line in lines:
-            failures.append(f"{cell.name}: {line}")
+        if lines:
+            failures.append(cell.name)
+            details.extend(f"{cell.name}: {line}" for line in lines)
     missing = [name for name in refs if layout.cell(name) is None]
 
     held = ", ".join(f"{count} in {n} copies" if n else f"{count} in no whole number of copies"
@@ -136,11 +142,12 @@ def main():
     print(f"gds_cells_once: {checked} cells also held by a block ({held}); {shapes_removed} shapes "
           f"and {insts_removed} instances of the extra copies removed")
     if missing:
-        failures.append("cells of a block that the written GDS lacks: " + ", ".join(sorted(missing)[:10]))
+        failures.extend(missing)
+        details.append("cells of a block that the written GDS lacks: " + ", ".join(sorted(missing)[:10]))
     if failures:
-        for line in failures[:40]:
+        for line in details[:40]:
             print("gds_cells_once:   " + line)
-        print(f"gds_cells_once: FAIL: {len(failures)} differences from the blocks' own cells")
+        print(f"gds_cells_once: FAIL: {len(failures)} cells are not whole copies of the blocks' own")
         return 1
     # the same bytes from the same input: no time stamps, and the writer's library name kept
     options = db.SaveLayoutOptions()
