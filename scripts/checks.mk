@@ -161,8 +161,8 @@ test-gds-cells-once:
 	CHECK_PYTHON=$(CHECK_PYTHON) tests/check_gds_cells_once.sh
 
 # LVS of each level's GDS with the kit's KLayout deck, against a schematic written from the
-# final netlists with the kit's CDL read in place; stands in for the sign-off command's LVS
-# of the top (an hour or more at the top); Python with KLayout's module
+# final netlists with the kit's CDL read in place, beside the sign-off command's LVS; Python
+# with KLayout's module
 KIT_LVS_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/lvs/sg13g2.lvs
 KIT_CELL_CDL := $(CHECK_KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
 KIT_SRAM_CDL := $(CHECK_KIT)/sg13g2_sram/cdl/$(CHECK_SRAM).cdl
@@ -177,7 +177,7 @@ LVS_TOP_OPTIONS := --cdl $(KIT_CELL_CDL) --block vcu_slice=$(SLICE_CHECK_LEF) --
 own_lvs = $(CHECK_PYTHON) scripts/own_lvs.py $(1) $(2) $(3:%=--verilog %) $(4) --kit-deck $(KIT_LVS_DECK) \
   --work $(CHECKS)/lvs/$(2) --timeout $(LVS_TIMEOUT)
 
-.PHONY: check-lvs-slice check-lvs-top test-check-lvs test-check-lvs-block
+.PHONY: check-lvs-slice check-lvs-top check-lvs-top-whole test-check-lvs test-check-lvs-block
 check-lvs-slice: $(call written,$(SLICE_CHECK_NETLIST))
 	$(call need,$(SLICE_CHECK_GDS) $(SLICE_CHECK_NETLIST))
 	$(call report,$(call own_lvs,$(SLICE_CHECK_GDS),vcu_slice,$(SLICE_CHECK_NETLIST),$(LVS_OPTIONS)),lvs_slice)
@@ -185,6 +185,13 @@ check-lvs-slice: $(call written,$(SLICE_CHECK_NETLIST))
 check-lvs-top: $(call written,$(NETLISTS))
 	$(call need,$(TOP_CHECK_GDS) $(NETLISTS) $(SLICE_CHECK_LEF))
 	$(call report,$(call own_lvs,$(TOP_CHECK_GDS),vcu_top,$(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST),$(LVS_TOP_OPTIONS)),lvs_top)
+
+# the whole top, the slices' inside included, against both levels' netlists; the SRAM by its pins
+check-lvs-top-whole: $(call written,$(NETLISTS))
+	$(call need,$(TOP_CHECK_GDS) $(NETLISTS))
+	$(call report,$(CHECK_PYTHON) scripts/own_lvs.py $(TOP_CHECK_GDS) vcu_top \
+	  $(TOP_CHECK_NETLIST:%=--verilog %) $(SLICE_CHECK_NETLIST:%=--verilog %) $(LVS_OPTIONS) --kit-deck $(KIT_LVS_DECK) \
+	  --work $(CHECKS)/lvs/vcu_top_whole --timeout $(LVS_TIMEOUT),lvs_top_whole)
 
 test-check-lvs: $(call written,$(SLICE_CHECK_NETLIST))
 	$(call need,$(SLICE_CHECK_GDS) $(SLICE_CHECK_NETLIST))
@@ -198,7 +205,9 @@ test-check-lvs-block: $(call written,$(NETLISTS))
 	  $(CHECK_PLATFORM)/sg13g2.map --cdl $(KIT_CELL_CDL) --kit-deck $(KIT_LVS_DECK)
 
 # the kit's DRC on the top's GDS with its main rules, as a release of over 10,000 cells is held
-# to; stands in for the sign-off command's drc of the top. Four tables need more memory than the
+# to; beside the sign-off command's drc of the top, which holds the slice as a black box, it
+# reads the slices' inside too. A marker inside the SRAM is set apart only where the kit's
+# SRAM alone has it too. Four tables need more memory than the
 # machine has on the whole top, so they run in tiles. The fill tables are left out, since every
 # rule of theirs takes a fill layer and the layout has no fill, which the check verifies.
 KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
@@ -206,8 +215,9 @@ KIT_DRC_TABLES := psd cont contbar pwellblock activ thickgateox gatpoly npnsubst
   metal1 metaln via1 vian topvia1 topmetal1 topmetal1filler topvia2 topmetal2 topmetal2filler passiv sealring \
   mim copperpillar pad solderbump metalslits lbe forbidden pin
 KIT_DRC_TILED := nwell nbulay offgrid angle
+KIT_SRAM_GDS := $(CHECK_KIT)/sg13g2_sram/gds/$(CHECK_SRAM).gds
 kit_drc = $(CHECK_PYTHON) scripts/kit_drc.py $(1) $(2) --kit-runner $(KIT_DRC_RUNNER) --main-rules \
-  --fill-tables-out --threads 2 --timeout 7200 --work $(CHECKS)/kit_drc_$(2)/$(3)
+  --fill-tables-out --threads 2 --timeout 7200 --work $(CHECKS)/kit_drc_$(2)/$(3) --macro-gds $(KIT_SRAM_GDS)
 
 .PHONY: check-kit-drc-top test-check-kit-drc
 check-kit-drc-top:

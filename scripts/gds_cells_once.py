@@ -5,7 +5,7 @@ The GDS writer of the layout flow copies the cells of every file that it is give
 cell that two files hold gets the shapes and instances of both. A hardened block's GDS
 holds the kit's cells that it places and the via cells that its level drew, so a level
 above it that also gives the writer the kit's files, or draws the same vias, gets those
-cells with their contents twice. Inside the SRAM, whose cells nest six levels deep, each
+cells with their contents twice. Inside the SRAM, whose cells nest seven levels deep, each
 level doubles the instances below it: the top's SRAM cell held 113 times its Metal2
 shapes.
 

@@ -4,6 +4,13 @@
 A tile overlaps its neighbours by a halo, which must exceed every rule's reach, and a marker
 counts in the tile whose core holds its centre, so the cut's own false markers at a tile's
 edge are left out.
+
+The kit's macros (cells named by --black-box) break some of the kit's own rules. Each table is
+therefore also run on every such macro's own GDS alone (--macro-gds), and a marker in a
+macro's cells or wholly inside its outline is set apart only where the macro's own run has a
+marker of the same rule at the same place relative to the macro. Any other marker there, such
+as one of the level's own shapes drawn over the macro, counts. A macro placed in the layout
+without its own GDS fails the check.
 """
 import argparse
 import concurrent.futures
@@ -20,8 +27,8 @@ FILL_DATATYPE = 22
 
 
 def macro_outlines(layout, top, black_box):
-    """Outlines of the black-box macros in the top cell; the walk never enters a macro, whose
-    own hierarchy can be very large."""
+    """Outlines of the black-box macros in the top cell, each as (outline, placement, name);
+    the walk never enters a macro, whose own hierarchy can be very large."""
     outlines = []
     holds_macro = {}
 
@@ -38,7 +45,7 @@ def macro_outlines(layout, top, black_box):
                 continue
             for place in instance.dcell_inst.each_cplx_trans():
                 if black_box.match(child.name):
-                    outlines.append(outer * place * child.dbbox())
+                    outlines.append((outer * place * child.dbbox(), outer * place, child.name))
                 else:
                     walk(child, outer * place)
 
@@ -91,7 +98,8 @@ def marker_centres(report, top_name, black_box, outlines):
     """Each marker's centre in the top cell, once for every placement of the cell that holds
     it. Markers in a black-box macro's cells, or wholly inside its outline (the kit runs some
     rules, such as the grid, on each placement, so its own shapes' markers land in the parent
-    cell), are returned apart."""
+    cell), are returned apart, with the macro that holds them and their centre relative to it
+    (None where no outline holds the centre)."""
     database = rdb.ReportDatabase()
     database.load(report)
     placements = {}
@@ -136,11 +144,23 @@ def marker_centres(report, top_name, black_box, outlines):
                 raise ValueError(f"{report}: marker of {category.name()} without a shape")
             for trans, boxed in placed(item.cell_id()):
                 placed_box = trans * box
-                boxed = boxed or any(outline.contains(placed_box.p1) and outline.contains(placed_box.p2)
-                                     for outline in outlines)
-                target = boxed_markers if boxed else markers
-                target.setdefault(category.name(), []).append(placed_box.center())
+                holder = next(((trans, name) for outline, trans, name in outlines
+                               if outline.contains(placed_box.p1) and outline.contains(placed_box.p2)), None)
+                if not (boxed or holder):
+                    markers.setdefault(category.name(), []).append(placed_box.center())
+                    continue
+                if holder is None:
+                    holder = next(((trans, name) for outline, trans, name in outlines
+                                   if outline.contains(placed_box.center())), None)
+                relative = None if holder is None else (holder[1], holder[0].inverted() * placed_box.center())
+                boxed_markers.setdefault(category.name(), []).append((placed_box.center(), relative))
     return markers, boxed_markers
+
+
+def grid_key(point):
+    """A marker's centre on the half database-unit grid on which the centres of drawn shapes
+    lie, so that the same place read through different placements gives the same key."""
+    return (round(point.x * 2000), round(point.y * 2000))
 
 
 def inside(point, core, last_column, last_row):
@@ -167,7 +187,9 @@ def main():
     parser.add_argument("--keep", action="store_true",
                         help="take a table's report from an earlier run in the same work folder that finished")
     parser.add_argument("--black-box", default="^RM_IHPSG13_",
-                        help="cells whose inside is the kit's own and is not checked, as a regular expression")
+                        help="cells whose inside is the kit's own, as a regular expression")
+    parser.add_argument("--macro-gds", action="append", default=[],
+                        help="a kit macro's own GDS, whose markers alone are set apart (repeatable)")
     args = parser.parse_args()
 
     known = set()
@@ -199,11 +221,50 @@ def main():
         print(f"fill tables not run: no shape on a fill layer (datatype {FILL_DATATYPE})", flush=True)
     outlines = macro_outlines(layout, top, black_box)
     print(f"black-box macros: {len(outlines)}", flush=True)
+    macro_files = {}
+    for path in args.macro_gds:
+        macro_layout = db.Layout()
+        macro_layout.read(path)
+        macro_files[macro_layout.top_cell().name] = os.path.abspath(path)
+    placed_macros = sorted({name for _, _, name in outlines})
+    lacking = [name for name in placed_macros if name not in macro_files]
+    if lacking:
+        print(f"FAIL: no own GDS (--macro-gds) for the placed macros {' '.join(lacking)}")
+        return 1
     if columns * rows == 1:
         tiles = [(args.topcell, os.path.abspath(args.gds), top.dbbox(), True, True)]
     else:
         tiles = cut_tiles(layout, top, columns, rows, args.halo, args.work)
     del layout
+
+    # each table on each placed macro alone: the markers that the macro's own layout has
+    never = re.compile(r"(?!)")
+    own_markers = {}
+    errors = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        own_jobs = {}
+        for table in args.table:
+            for name in placed_macros:
+                run_dir = os.path.join(args.work, table, f"macro_{name}")
+                future = pool.submit(run_table, args.kit_runner, macro_files[name], name, table, run_dir,
+                                     args.threads, args.timeout, extra, args.keep)
+                own_jobs[future] = (table, name)
+        for future in concurrent.futures.as_completed(own_jobs):
+            table, name = own_jobs[future]
+            report, error = future.result()
+            if not error:
+                try:
+                    markers, _ = marker_centres(report, name, never, [])
+                except Exception as problem:
+                    error = str(problem)
+            if error:
+                errors.append(f"{table} {name} alone: {error}")
+                print(f"ERROR {table} {name} alone: {error}", flush=True)
+                continue
+            own_markers[(table, name)] = {(rule, grid_key(point)) for rule, centres in markers.items()
+                                          for point in centres}
+            print(f"done {table} {name} alone: {len(own_markers[(table, name)])} markers of the macro's own",
+                  flush=True)
 
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -216,7 +277,6 @@ def main():
 
         counts = {}
         boxed_counts = {}
-        errors = []
         for future in concurrent.futures.as_completed(jobs):
             table, name, core, last_column, last_row = jobs[future]
             report, error = future.result()
@@ -240,16 +300,25 @@ def main():
                     found += len(kept)
                     for point in kept[:5]:
                         print(f"  {rule} at {point.x:.3f} {point.y:.3f}", flush=True)
-            for rule, centres in boxed_markers.items():
-                kept = [point for point in centres if inside(point, core, last_column, last_row)]
-                if kept:
-                    boxed_counts[rule] = boxed_counts.get(rule, 0) + len(kept)
+            set_apart = 0
+            for rule, entries in boxed_markers.items():
+                for point, relative in entries:
+                    if not inside(point, core, last_column, last_row):
+                        continue
+                    if relative is not None and (rule, grid_key(relative[1])) in own_markers.get((table, relative[0]), ()):
+                        boxed_counts[rule] = boxed_counts.get(rule, 0) + 1
+                        set_apart += 1
+                        continue
+                    counts[rule] = counts.get(rule, 0) + 1
+                    found += 1
+                    where = "in no macro's outline" if relative is None else f"inside {relative[0]}, not in its own run"
+                    print(f"  {rule} at {point.x:.3f} {point.y:.3f} ({where})", flush=True)
             print(f"done {table} {name}: {found} markers, {left_out} in the halo left out, "
-                  f"{sum(len(centres) for centres in boxed_markers.values())} inside black-box macros", flush=True)
+                  f"{set_apart} of the kit macros' own set apart", flush=True)
 
     print(f"tables {len(args.table)}, tiles {len(tiles)}, runs {len(jobs)}, failed runs {len(errors)}")
     for rule in sorted(boxed_counts):
-        print(f"inside black-box macros, not counted: {rule}: {boxed_counts[rule]}")
+        print(f"the kit macros' own, not counted: {rule}: {boxed_counts[rule]}")
     for rule in sorted(counts):
         print(f"rule {rule}: {counts[rule]}")
     if errors:
