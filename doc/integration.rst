@@ -15,7 +15,7 @@ Hand-off
    * - view
      - content
    * - GDS
-     - ``vcu_top`` with the slices and SRAMs merged in
+     - ``vcu_top`` with the slices and SRAMs merged in, each cell once: the slice's cells equal the slice's own GDS, and the kit's cells the kit's files (one box on layer 189/4 of the SRAM, its outline, is left out by the layout writer at both levels)
    * - LEF abstracts
      - ``vcu_top`` for the chip's floorplan, and ``vcu_slice``
    * - netlists

@@ -27,7 +27,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,SIGNOFF PASS in every mode and corner
 010,vcu_top,6_final,1.073,0.000,0.074,0,0,427286,outputs on clk keep 0.25 ns more hold; sign-off layout and timing pass: setup 0.859 ns hold 0.074 ns; flat fast hold -0.003 ns into u_slice2
 011,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,make signoff from a clean checkout: SIGNOFF PASS
-011,vcu_top,signoff,,,,,,,make signoff from a clean checkout: SIGNOFF FAIL, 23 passed; stale crossing entry and slice report path, gatesim assertion from a random start
+011,vcu_top,signoff,,,,,,,make signoff from a clean checkout: SIGNOFF FAIL with 23 passed; stale crossing entry and slice report path; gatesim assertion from a random start
 012,vcu_top,signoff,,,,,,,crossings power ir and gatesim pass on the final top; drop 0.90% against 1.0%
 013,vcu_top,6_final,0.734,0.000,0.076,0,0,431918,slice views with wires; inputs on clk keep 0.25 ns more hold; sign-off slack 0.683 ns hold 0.075 ns; flat timing passes (hold 0.020 ns)
 013,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,SRAM wrapper's assertion qualified by reset; netlist unchanged; SIGNOFF PASS again
@@ -36,3 +36,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,vcu_top,signoff,0.618,0.000,0.075,0,0,,TopMetal2 signals kept 5 um off the straps (TM2.bR 6 to 0); every check but drc lvs and the record passes (whole run and apart); own kit DRC 34 tables no marker outside the SRAM; own LVS as in the record
 017,vcu_top,signoff,,,,,0,,command drc and lvs alone: not ended after 4 h 25 min; own LVS top with the slice as a block matches (55 circuits 18349 nets); kit DRC 30 whole and 4 tiled tables no marker outside the SRAM
 018,vcu_top,signoff,,,,,,,command drc and lvs a fifth time (whole run and alone): not ended after 5 h 5 min; 23 other checks passed in the whole run; own LVS now fails an open slice VSS pin and a top via on slice metal; top matches
+019,vcu_top,signoff,0.618,0.000,0.075,0,0,432506,top GDS with each cell once: whole run SIGNOFF PASS 30 checks in 17 min (drc 976 s lvs 961 s) and 31 at release; slice 29 at release; make signoff from a clean checkout passes both levels; own LVS of the whole top with the slices inside matches
