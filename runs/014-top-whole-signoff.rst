@@ -1,6 +1,10 @@
 Top: whole sign-off run on the final layout
 ===========================================
 
+.. note::
+
+   Added after run 019: the hours that this record gives to the sign-off command's DRC and LVS of the top came from the project's GDS, which held the cells that the slice shares with the kit's files twice, and each SRAM 113 times its Metal2 shapes; with one copy of each cell both checks passed in about 16 minutes (runs/019). Run 019's whole run, the drop analysis included, used at most 14 GB of the whole machine's memory in samples five minutes apart, so the 47.7 GB below were probably the doubled cells' too; that was not tried apart.
+
 ``signoff run signoff/vcu_top.toml --record -j 8`` ran on the layout of run 013 (commit 62cc907 and its documents), from 13:35.
 The layout is byte-identical to the one that a clean clone of commit d45e2ba rebuilt (same DEF, GDS and netlists at both levels).
 

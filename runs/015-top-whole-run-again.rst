@@ -1,6 +1,10 @@
 Top: a second whole sign-off run, and what holds DRC and LVS back
 =================================================================
 
+.. note::
+
+   Added after run 019: the hours that this record gives to the sign-off command's DRC and LVS of the top came from the project's GDS, which held the cells that the slice shares with the kit's files twice, and each SRAM 113 times its Metal2 shapes; with one copy of each cell both checks passed in about 16 minutes (runs/019).
+
 ``signoff run signoff/vcu_top.toml --record -j 8`` ran from 18:49 on the final layout of run 013 (the same DEF, GDS and netlists), at commit a82c003.
 That commit gives every tool of the top's run four times its usual time (``patience = 4``) and holds the top to the kit's main rules (``[decks] extra_rules = false``), as a release of over 10,000 cells is; it also took the pending rows for ir, drc and lvs off, so that the run could end in a pass.
 The machine was given a 40 GB swap file on the build disk before the run, and a second one at 23:06, since run 014 had been killed for memory.

@@ -1,6 +1,10 @@
 Top: TopMetal2 space to the straps, sign-off on the new layout, and own DRC and LVS
 ===================================================================================
 
+.. note::
+
+   Added after run 019: the hours that this record gives to the sign-off command's DRC and LVS of the top came from the project's GDS, which held the cells that the slice shares with the kit's files twice, and each SRAM 113 times its Metal2 shapes; with one copy of each cell both checks passed in about 16 minutes (runs/019).
+
 Both levels were rebuilt from commit 34f0803 on a new machine (synthesis, slice layout and views, the slice's whole sign-off run, top layout).
 The slice's whole run ended in SIGNOFF PASS with 29 checks, as in run 013.
 

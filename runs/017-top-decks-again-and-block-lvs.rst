@@ -1,6 +1,10 @@
 Top: the command's DRC and LVS tried again, LVS of the top with the slice as a block, the kit's DRC whole
 =========================================================================================================
 
+.. note::
+
+   Added after run 019: the hours that this record gives to the sign-off command's DRC and LVS of the top came from the project's GDS, which held the cells that the slice shares with the kit's files twice, and each SRAM 113 times its Metal2 shapes; with one copy of each cell both checks passed in about 16 minutes (runs/019).
+
 Both levels were rebuilt from commit 64ceea7 on a new machine: synthesis, the slice's layout and views and the top's layout took 1 min 48 s in all.
 The final files were, by the first 16 digits of their SHA-256:
 

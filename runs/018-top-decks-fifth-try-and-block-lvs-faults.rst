@@ -1,6 +1,10 @@
 Top: the command's DRC and LVS a fifth time, and two faults the LVS stand-in now finds
 ======================================================================================
 
+.. note::
+
+   Added after run 019: the hours that this record gives to the sign-off command's DRC and LVS of the top came from the project's GDS, which held the cells that the slice shares with the kit's files twice, and each SRAM 113 times its Metal2 shapes; with one copy of each cell both checks passed in about 16 minutes (runs/019).
+
 This run used run 017's build on the same machine, from commit 678f128 (no design file changed since commit 64ceea7); the final files have the same SHA-256 as in run 017 (top GDS 660b12ff664dec6b, slice GDS d494a22dfc6ec2fb).
 The slice's sign-off report of run 017 (SIGNOFF PASS, 28 checks, on that same slice GDS) is the one the top's configuration reads.
 
