@@ -22,3 +22,8 @@ ir_drop_pct = 0.6                  # the slice's share of 1.6% (2% at 1.25 times
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline fixed at RTL freeze: 912.48 x 1,205.82 um, from 52% utilization of the core less the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 1100300

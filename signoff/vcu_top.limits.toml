@@ -88,3 +88,8 @@ max = 16400
 [[goal]]
 figure = "bench_flush_cycles"
 max = 4112
+
+# outline fixed at RTL freeze: four slices in a row at 52% utilization, 3,779.52 x 1,890.00 um (2:1)
+[[goal]]
+figure = "die_area_um2"
+max = 7143300
