@@ -45,11 +45,36 @@ $(SLICE_STAMPS)/4_cts.sha: $(SLICE_BUILD)/3_place.odb FORCE
 $(SLICE_BUILD)/4_cts.odb: $(SLICE_STAMPS)/4_cts.sha
 	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/clock.tcl > $(SLICE_BUILD)/logs/4_cts.log 2>&1
 
-$(SLICE_STAMPS)/6_final.sha: $(SLICE_BUILD)/4_cts.odb FORCE
+$(SLICE_STAMPS)/5_3_routed.sha: $(SLICE_BUILD)/4_cts.odb FORCE
 	$(call content_stamp,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC_FILES) $(FLOW_DIR)/vcu_slice/route.tcl $(SLICE_SETUP),route)
 
-$(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/6_final.sha
+$(SLICE_BUILD)/5_3_routed.odb: $(SLICE_STAMPS)/5_3_routed.sha
 	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/route.tcl > $(SLICE_BUILD)/logs/5_route.log 2>&1
+
+# eco on the flow's own extraction of the routed slice
+$(SLICE_STAMPS)/6_final.sha: $(SLICE_BUILD)/5_3_routed.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/5_3_routed.odb $(SLICE_SDC_FILES) $(FLOW_DIR)/vcu_slice/eco.tcl $(SLICE_SETUP),eco)
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/6_final.sha
+	$(slice_env) $(pnr) $(FLOW_DIR)/vcu_slice/eco.tcl > $(SLICE_BUILD)/logs/6_eco.log 2>&1
+
+$(SLICE_BUILD)/6_final.def: $(SLICE_BUILD)/6_final.odb
+
+# GDS: the routed DEF merged with the kit's cell layouts, each cell once
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(KIT_SRAM).lef
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(KIT_SRAM).gds
+GDS_MERGE := scripts/def_to_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(GDS_LEFS) $(GDS_CELLS)
+# $(call def_to_gds,DEF,GDS,BLOCK_LEFS,BLOCK_GDS)
+def_to_gds = $(LAYOUT_PYTHON) scripts/def_to_gds.py $(1) $(2) --tech $(PLATFORM_DIR)/sg13g2.lyt \
+  $(foreach lef,$(GDS_LEFS) $(3),--lef $(lef)) $(foreach gds,$(GDS_CELLS) $(4),--gds $(gds))
+
+$(SLICE_STAMPS)/6_final_gds.sha: $(SLICE_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$(SLICE_BUILD)/6_final.def $(GDS_MERGE),gds)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_STAMPS)/6_final_gds.sha
+	$(call def_to_gds,$(SLICE_BUILD)/6_final.def,$@,,) > $(SLICE_BUILD)/logs/6_gds.log 2>&1 || { tail -3 $(SLICE_BUILD)/logs/6_gds.log; exit 1; }
+	tail -1 $(SLICE_BUILD)/logs/6_gds.log
 
 $(SLICE_BUILD)/reports/3_place_check.txt: $(SLICE_BUILD)/3_place.odb scripts/check_floorplan.py
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py vcu_slice $(SLICE_BUILD)/3_place.def \
@@ -57,12 +82,13 @@ $(SLICE_BUILD)/reports/3_place_check.txt: $(SLICE_BUILD)/3_place.odb scripts/che
 	mv $@.next $@
 	cat $@
 
-.PHONY: slice-floorplan slice-place slice-check slice-cts slice-route slice-ci test-check-floorplan
+.PHONY: slice-floorplan slice-place slice-check slice-cts slice-route slice-eco slice-ci test-check-floorplan
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
 slice-check: $(SLICE_BUILD)/reports/3_place_check.txt
 slice-cts: $(SLICE_BUILD)/4_cts.odb
-slice-route: $(SLICE_BUILD)/6_final.odb
+slice-route: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
+slice-eco: $(SLICE_BUILD)/6_final.odb
 
 # the check must refuse a slice whose SRAM is turned
 test-check-floorplan: $(SLICE_BUILD)/3_place.odb

@@ -38,25 +38,29 @@ $(eval $(call top_stage,3_place,$(FLOW_DIR)/vcu_top/place.tcl,3_place,\
 $(eval $(call top_stage,4_cts,$(FLOW_DIR)/vcu_top/clock.tcl,4_cts,\
   $(TOP_BUILD)/3_place.odb $(TOP_SDCS) $(FLOW_DIR)/vcu_top/clock.tcl $(TOP_SETUP)))
 
-# the slice cell of the top's GDS is the routed slice's own
 $(eval $(call top_stage,6_final,$(FLOW_DIR)/vcu_top/route.tcl,5_route,\
-  $(TOP_BUILD)/4_cts.odb $(TOP_SDCS) $(FLOW_DIR)/vcu_top/route.tcl $(FLOW_DIR)/vcu_top/antenna.tcl \
-  $(TOP_SETUP) $(SLICE_BUILD)/6_final.gds scripts/gds_cells_once.py))
-
-$(TOP_BUILD)/stamps/6_final.sha: top-slice-gds
-
-.PHONY: top-slice-gds
-top-slice-gds: $(SLICE_VIEWS)/vcu_slice.lef
-	@cmp -s $(SLICE_VIEWS)/vcu_slice.gds $(SLICE_BUILD)/6_final.gds || \
-	  { echo "$(SLICE_VIEWS)/vcu_slice.gds is not the routed slice's GDS: make slice-views"; exit 1; }
+  $(TOP_BUILD)/4_cts.odb $(TOP_SDCS) $(FLOW_DIR)/vcu_top/route.tcl $(FLOW_DIR)/vcu_top/antenna.tcl $(TOP_SETUP)))
 
 # ECO on sign-off's parasitics of the routed top, from a whole sign-off run
 TOP_ECO_SIGNOFF ?= build/signoff/vcu_top
 $(eval $(call top_stage,6_eco,$(FLOW_DIR)/vcu_top/eco.tcl,6_eco,\
   $(TOP_BUILD)/6_final.odb $(TOP_SDCS) $(FLOW_DIR)/vcu_top/eco.tcl $(FLOW_DIR)/vcu_top/antenna.tcl $(TOP_SETUP) \
-  scripts/gds_cells_once.py $(SLICE_BUILD)/6_final.gds $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef))
+  $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef))
 
 $(TOP_BUILD)/6_eco.odb: top_env += ECO_SPEF=$(TOP_ECO_SIGNOFF)/parasitics
+
+# GDS of a routed stage, with the slice cell taken whole from the slice's own GDS
+define top_gds
+$(TOP_BUILD)/stamps/$(1)_gds.sha: $(TOP_BUILD)/$(1).odb $(SLICE_BUILD)/6_final.gds FORCE
+	$$(call content_stamp,$(TOP_BUILD)/$(1).def $(SLICE_VIEWS)/vcu_slice.lef $(SLICE_BUILD)/6_final.gds $$(GDS_MERGE),gds)
+
+$(TOP_BUILD)/$(1).gds: $(TOP_BUILD)/stamps/$(1)_gds.sha
+	$$(call def_to_gds,$(TOP_BUILD)/$(1).def,$$@,$(SLICE_VIEWS)/vcu_slice.lef,$(SLICE_BUILD)/6_final.gds) \
+	  > $(TOP_BUILD)/logs/$(1)_gds.log 2>&1 || { tail -3 $(TOP_BUILD)/logs/$(1)_gds.log; exit 1; }
+	tail -1 $(TOP_BUILD)/logs/$(1)_gds.log
+endef
+$(eval $(call top_gds,6_final))
+$(eval $(call top_gds,6_eco))
 
 $(TOP_BUILD)/reports/3_place_check.txt: $(TOP_BUILD)/3_place.odb scripts/check_floorplan.py
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py vcu_top $(TOP_BUILD)/3_place.def \
@@ -84,8 +88,8 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-check: $(TOP_BUILD)/reports/3_place_check.txt
 top-cts: $(TOP_BUILD)/4_cts.odb
-top-route: $(TOP_BUILD)/6_final.odb
-top-eco: $(TOP_BUILD)/6_eco.odb
+top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+top-eco: $(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco.gds
 
 # picture of the routed top, drawn large and reduced so that the band's cells show
 doc/images/vcu_top.png: $(TOP_BUILD)/6_final.odb scripts/layout_image.tcl

@@ -90,28 +90,3 @@ proc load_stage {odb {corners {slow}}} {
   set_platform_rc $corners
   set_platform_dont_use
 }
-
-# The SRAM's layout holds empty bit-cell placeholders. The writer adds up a cell that two of
-# its files hold, and a block's GDS holds the kit's cells and the via cells that it shares
-# with this level, so with blocks the written file is cut down to one copy of each such cell,
-# equal to the block's own (scripts/gds_cells_once.py).
-proc write_platform_gds {file} {
-  set cells [list $::platform/gds/sg13g2_stdcell.gds $::platform/gds/$::sram_master.gds]
-  set blocks {}
-  foreach lef [block_lefs] {
-    lappend blocks [file rootname $lef].gds
-  }
-  set written [expr {[llength $blocks] ? "$file.copies" : $file}]
-  write_gds -tech $::platform/sg13g2.lyt -cells [concat $cells $blocks] \
-    -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} $written
-  if {[llength $blocks]} {
-    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-    set script [file join [file dirname [file normalize $::env(FLOW_DIR)]] scripts gds_cells_once.py]
-    set options {}
-    foreach gds $blocks {
-      lappend options --block $gds
-    }
-    puts [exec $python $script $written $file {*}$options 2>@1]
-    file delete $written
-  }
-}

@@ -60,7 +60,7 @@ proc route_and_repair {} {
 }
 
 # extracted timing, repaired where it misses, then the fillers, the checks and the final files
-proc finish_routed {} {
+proc finish_routed {stage} {
   set_extraction_rules_file $::rcx_rules
   # The extraction rules are nominal, and sign-off reads the slow corner's wires 12% heavier,
   # which cost the slice up to 0.63 ns on long nets with small drivers: hence a setup margin.
@@ -70,11 +70,10 @@ proc finish_routed {} {
   global_connect
   check_placement
   require_connected_supplies {VDD VSS}
-  detailed_route -check_only -output_drc $::env(BUILD)/reports/6_final_drc.rpt
+  detailed_route -check_only -output_drc $::env(BUILD)/reports/${stage}_drc.rpt
 
-  write_stage 6_final
-  write_verilog $::env(BUILD)/6_final.v
-  write_platform_gds $::env(BUILD)/6_final.gds
+  write_stage $stage
+  write_verilog $::env(BUILD)/$stage.v
   extract_parasitics -for_timing -ext_model_file $::rcx_rules
-  report_stage_routed 6_final
+  report_stage_routed $stage
 }

@@ -29,8 +29,5 @@ set views $::env(BUILD)/abstract
 file mkdir $views
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  if {[file exists $::env(BUILD)/$stage.gds]} {
-    file copy -force $::env(BUILD)/$stage.gds $views/$design.gds
-  }
 }
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib

@@ -54,7 +54,6 @@ detailed_route -check_only -output_drc $::env(BUILD)/reports/6_eco_final_drc.rpt
 
 write_stage 6_eco
 write_verilog $::env(BUILD)/6_eco.v
-write_platform_gds $::env(BUILD)/6_eco.gds
 set_extraction_rules_file $::rcx_rules
 extract_parasitics -for_timing -ext_model_file $::rcx_rules
 report_stage_routed 6_eco

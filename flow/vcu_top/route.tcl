@@ -55,4 +55,4 @@ detailed_placement
 check_placement
 
 route_and_repair
-finish_routed
+finish_routed 6_final
