@@ -125,6 +125,15 @@ handoff: slice-views top-route top-views
 test:
 	scripts/run_tests.sh
 
+# JTAG and APB vectors of the scan and BIST description on the RTL, with a file whose one
+# wrong bit must be refused
+TAP_VECTOR_MODELS := tests/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+.PHONY: tap-vectors-unit
+tap-vectors-unit:
+	BENCH_SIM="$(UNIT_SIM)" tests/check_tap_vectors.sh $(BUILD)/tap_vectors $(TOP_RTL) $(TAP_VECTOR_MODELS)
+
 .PHONY: march-unit sram-rule-unit
 march-unit:
 	$(UNIT_SIM) vcu_march_engine_tb tests/unit/vcu_march_engine_tb.sv tests/unit/vcu_faulty_sram.sv rtl/vcu_march_engine.sv

@@ -70,6 +70,15 @@ test-check-xprop: $(call written,$(NETLISTS))
 	$(call need,$(NETLISTS))
 	$(bench_env) tests/check_xprop.sh $(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST) $(CHECKS)/test_xprop
 
+# the JTAG and APB vectors on the final netlists
+TAP_VECTOR_CELLS := tests/models/$(CHECK_SRAM).sv $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+.PHONY: check-tap-vectors
+check-tap-vectors: $(call written,$(NETLISTS))
+	$(call need,$(NETLISTS))
+	$(call report,BENCH_SIM="$(GATE_SIM)" tests/check_tap_vectors.sh $(CHECKS)/tap_vectors $(NETLISTS) \
+	  $(TAP_VECTOR_CELLS),tap_vectors)
+
 # flat timing of the top with its four slices, one mode and corner a session (make -j4)
 FLAT_TIMER ?= sta -no_init -exit
 FLAT_MODES ?= func shift capture bist
@@ -137,7 +146,7 @@ test-check-scan-wire:
 
 # all of them
 .PHONY: checks test-checks
-checks: check-scan-shift-slice check-scan-shift-top check-xprop check-flat-timing check-port-skew \
-  check-channels check-scan-wire
+checks: check-scan-shift-slice check-scan-shift-top check-xprop check-tap-vectors check-flat-timing \
+  check-port-skew check-channels check-scan-wire
 test-checks: test-check-scan-shift test-check-xprop test-check-flat-timing test-check-port-skew \
   test-check-channels test-check-scan-wire

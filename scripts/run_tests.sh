@@ -19,6 +19,7 @@ step model python3 -m unittest discover -s model
 step docs check_docs
 step march-unit make march-unit
 step sram-rule-unit make sram-rule-unit
+step tap-vectors-unit make tap-vectors-unit
 
 # bench, coverage and mutants of both levels run beside the flow
 signoff run signoff/vcu_top.toml --only lock,design,bench,coverage,mutants --out build/steps/signoff_top -j 6 > build/steps/signoff-top.log 2>&1 &

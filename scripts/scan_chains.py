@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import sys
 
@@ -189,8 +190,9 @@ class Design:
                         queue.append((output, parity ^ (1 if INVERTER.match(master) else 0)))
         return found
 
-    def trace(self, start_port, end_port):
-        """Flops, lockup latches and inversion from one port to another, or the place it breaks."""
+    def trace(self, start_port, end_port, cells=None):
+        """Flops, lockup latches and inversion from one port to another, or the place it breaks.
+        A list given as cells receives each flop and latch in shift order, with its inversion."""
         flops = lockups = parity = 0
         last = None
         net = start_port
@@ -211,14 +213,21 @@ class Design:
                 flops += 1
             elif kind == "lockup":
                 lockups += 1
-            else:
+            if kind in ("flop", "lockup") and cells is not None:
+                cells.append((kind, master, inst.lstrip("\\"), parity))
+            if kind == "block":
                 if master not in self.netlist.designs:
                     self.netlist.designs[master] = Design(self.netlist, master)
                 inner = self.netlist.designs[master]
                 index = pin[len("scan_in"):]
-                result = inner.trace("scan_in" + index, "scan_out" + index)
+                inner_cells = None if cells is None else []
+                result = inner.trace("scan_in" + index, "scan_out" + index, inner_cells)
                 if "broken" in result:
                     return {"broken": "inside %s: %s" % (inst, result["broken"]), "flops": flops}
+                if cells is not None:
+                    block = inst.lstrip("\\")
+                    cells += [(inner_kind, cell, "%s/%s" % (block, name), parity ^ inner_parity)
+                              for inner_kind, cell, name, inner_parity in inner_cells]
                 flops += result["flops"]
                 lockups += result["lockups"]
                 parity ^= result["inverted"]
@@ -230,11 +239,34 @@ class Design:
         return {"broken": "no end after a million steps", "flops": flops}
 
 
+def write_chains(path, top, netlists, chains):
+    lines = ["# scan chains of %s from scan_in to scan_out in shift order, written by scripts/scan_chains.py" % top,
+             "# from %s" % " ".join(netlists),
+             "# position counts flip-flops from scan_in; a lockup latch adds no shift cycle and has no position",
+             "# inverted is 1 where the cell holds the complement of the bit shifted in at scan_in"]
+    for index, result, cells in chains:
+        lines.append("")
+        lines.append("chain %d scan_in[%d] scan_out[%d] length %d lockup_latches %d inverted %d"
+                     % (index, index, index, result["flops"], result["lockups"], result["inverted"]))
+        lines.append("position kind cell inverted instance")
+        position = 0
+        for kind, master, name, parity in cells:
+            if kind == "flop":
+                position += 1
+            lines.append("%s %s %s %d %s" % (position if kind == "flop" else "-", kind, master, parity, name))
+        lines.append("end chain %d" % index)
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path + ".part", "w") as output:
+        output.write("\n".join(lines) + "\n")
+    os.replace(path + ".part", path)
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan chains of a netlist, from each scan_in bit to its scan_out bit")
     parser.add_argument("netlists", nargs="+")
     parser.add_argument("--top", required=True)
     parser.add_argument("--plusargs", help="write the lengths and inversions as plusargs for the bench")
+    parser.add_argument("--chains", help="write every chain's cells in shift order, with instance paths, to this file")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlists)
@@ -249,9 +281,12 @@ def main():
     count = abs(width[0] - width[1]) + 1
     broken = 0
     plusargs = []
+    chains = []
     print("%-6s %7s %8s %9s  %s" % ("chain", "length", "lockups", "inverted", "last flop"))
     for index in range(count):
-        result = design.trace("scan_in[%d]" % index, "scan_out[%d]" % index)
+        cells = [] if args.chains else None
+        result = design.trace("scan_in[%d]" % index, "scan_out[%d]" % index, cells)
+        chains.append((index, result, cells))
         if "broken" in result:
             broken += 1
             print("%-6d broken after %d flops: %s" % (index, result["flops"], result["broken"]))
@@ -264,7 +299,11 @@ def main():
             output.write("\n".join(plusargs) + "\n")
     if broken:
         print("FAIL %d of %d chains broken" % (broken, count))
+        if args.chains and os.path.exists(args.chains):
+            os.remove(args.chains)
         return 1
+    if args.chains:
+        write_chains(args.chains, args.top, args.netlists, chains)
     return 0
 
 

@@ -1,0 +1,425 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import sys
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+GENERATOR = "scripts/tap_vectors.py"
+
+# TAP of rtl/vcu_tap.sv
+IR_MBIST = 0b1000
+IR_SCAN = 0b1001
+IR_LENGTH = 4
+IR_CAPTURE = 0b0101
+MBIST_LENGTH = 18
+SCAN_LENGTH = 1
+IDCODE_LENGTH = 32
+PART_NUMBER = 0x5643
+VERSION = 0x1
+
+# run-test/idle cycles between the start and the last read, 50 us at 20 MHz
+BIST_WAIT = 1000
+BUSY_WAIT = 16
+
+# APB registers, as the interface manual gives them
+ID = 0x000
+CMD = 0x008
+STATUS = 0x00C
+BIST_RESULT = 0x0C0
+ID_VALUE = 0x5643_0100
+CMD_BIST = 1 << 3
+STATUS_BIST_BUSY = 1 << 3
+STATUS_ROWS_VALID = 1 << 5
+RESULT_DONE = 1 << 16
+RESULT_PASS = 1 << 17
+POLL_LIMIT = 4000
+
+# stuck read data bits for the fault run: slice, SRAM, bit, value
+FAULTS = [(0, 3, 0, 1), (1, 2, 17, 0), (3, 0, 63, 1)]
+
+# the compared bit flipped in the bad file: the fail bit of slice 2, SRAM 1, in the last MBIST read
+FLIPPED_SLICE = 2
+FLIPPED_SRAM = 1
+
+SRAM_PATH = "u_slice%d/g_sram[%d].u_sram.u_macro"
+
+NEXT_STATE = {
+    "Test-Logic-Reset": ("Run-Test/Idle", "Test-Logic-Reset"),
+    "Run-Test/Idle": ("Run-Test/Idle", "Select-DR-Scan"),
+    "Select-DR-Scan": ("Capture-DR", "Select-IR-Scan"),
+    "Capture-DR": ("Shift-DR", "Exit1-DR"),
+    "Shift-DR": ("Shift-DR", "Exit1-DR"),
+    "Exit1-DR": ("Pause-DR", "Update-DR"),
+    "Pause-DR": ("Pause-DR", "Exit2-DR"),
+    "Exit2-DR": ("Shift-DR", "Update-DR"),
+    "Update-DR": ("Run-Test/Idle", "Select-DR-Scan"),
+    "Select-IR-Scan": ("Capture-IR", "Test-Logic-Reset"),
+    "Capture-IR": ("Shift-IR", "Exit1-IR"),
+    "Shift-IR": ("Shift-IR", "Exit1-IR"),
+    "Exit1-IR": ("Pause-IR", "Update-IR"),
+    "Pause-IR": ("Pause-IR", "Exit2-IR"),
+    "Exit2-IR": ("Shift-IR", "Update-IR"),
+    "Update-IR": ("Run-Test/Idle", "Select-DR-Scan"),
+}
+
+
+def idcode(manufacturer):
+    return VERSION << 28 | PART_NUMBER << 12 | manufacturer << 1 | 1
+
+
+def lsb_first(value, length):
+    return [(value >> index) & 1 for index in range(length)]
+
+
+def fail_bits(faults):
+    bits = 0
+    for slice_index, sram, _, _ in faults:
+        bits |= 1 << (4 * slice_index + sram)
+    return bits
+
+
+def fault_plusarg(faults):
+    return "+sram_fault=" + ",".join("slice%d.sram%d:%d:%d" % fault for fault in faults)
+
+
+class Row:
+    def __init__(self, trst_n, tms, tdi, tdo, state):
+        self.trst_n = trst_n
+        self.tms = tms
+        self.tdi = tdi
+        self.tdo = tdo
+        self.state = state
+
+
+class Sequence:
+    """TCK cycles of one operation, from a TAP reset, with the state that each cycle is spent in."""
+
+    def __init__(self, name, title):
+        self.name = name
+        self.title = title
+        self.rows = []
+        self.marks = {}
+        self.state = "Test-Logic-Reset"
+
+    def cycle(self, tms, tdi=0, tdo=None, trst_n=1):
+        if not trst_n:
+            self.state = "Test-Logic-Reset"
+        self.rows.append(Row(trst_n, tms, tdi, tdo, self.state))
+        if trst_n:
+            self.state = NEXT_STATE[self.state][tms]
+
+    def reset(self):
+        for _ in range(2):
+            self.cycle(1, trst_n=0)
+        for _ in range(5):
+            self.cycle(1)
+        self.cycle(0)
+
+    def idle(self, count):
+        for _ in range(count):
+            self.cycle(0)
+
+    def shift(self, tdi_bits, tdo_bits):
+        for index, (tdi, tdo) in enumerate(zip(tdi_bits, tdo_bits)):
+            self.cycle(1 if index == len(tdi_bits) - 1 else 0, tdi, tdo)
+        self.cycle(1)
+        self.cycle(0)
+
+    def instruction(self, code):
+        self.cycle(1)
+        self.cycle(1)
+        self.cycle(0)
+        self.cycle(0)
+        self.shift(lsb_first(code, IR_LENGTH), lsb_first(IR_CAPTURE, IR_LENGTH))
+
+    def data(self, length, tdi_value, tdo_value, mark=None):
+        self.cycle(1)
+        self.cycle(0)
+        self.cycle(0)
+        if mark:
+            self.marks[mark] = len(self.rows)
+        self.shift(lsb_first(tdi_value, length), lsb_first(tdo_value, length))
+
+
+def mbist_capture(done, busy, fails):
+    return (fails if done else 0) << 2 | busy << 1 | done
+
+
+def sequences(manufacturer, faults):
+    read = Sequence("idcode", "Reading IDCODE")
+    read.reset()
+    read.data(IDCODE_LENGTH, 0, idcode(manufacturer))
+    read.idle(1)
+
+    mbist = Sequence("mbist", "Starting MBIST and reading its result")
+    mbist.reset()
+    mbist.instruction(IR_MBIST)
+    mbist.data(MBIST_LENGTH, 1, mbist_capture(0, 0, 0))
+    mbist.idle(BUSY_WAIT)
+    mbist.data(MBIST_LENGTH, 0, mbist_capture(0, 1, 0))
+    mbist.idle(BIST_WAIT)
+    mbist.data(MBIST_LENGTH, 0, mbist_capture(1, 0, fail_bits(faults)), mark="result")
+    mbist.idle(1)
+
+    scan = Sequence("test_mode", "Setting test_mode")
+    scan.reset()
+    scan.instruction(IR_SCAN)
+    scan.data(SCAN_LENGTH, 1, 0)
+    scan.data(SCAN_LENGTH, 1, 1)
+    scan.idle(1)
+    return [read, mbist, scan]
+
+
+# vector files
+
+def vector_lines(title, all_sequences, comments=(), flip=None):
+    lines = ["# %s, generated by %s; edit the generator, not this file" % (title, GENERATOR)]
+    lines += ["# %s" % comment for comment in comments]
+    if flip:
+        flip_note = len(lines)
+        lines.append("")
+    lines.append("# one line a jtag_tck cycle: jtag_trst_n jtag_tms jtag_tdi, expected jtag_tdo (x: not compared), TAP state")
+    count = 0
+    for sequence in all_sequences:
+        lines.append("# %s" % sequence.title)
+        for index, row in enumerate(sequence.rows):
+            count += 1
+            tdo = "x" if row.tdo is None else str(row.tdo)
+            if flip and flip[:2] == (sequence.name, index):
+                tdo = str(1 - row.tdo)
+                lines[flip_note] = "# %s, on line %d, so a replay must fail there" % (flip[2], len(lines) + 1)
+            lines.append("%d %d %d %s %s" % (row.trst_n, row.tms, row.tdi, tdo, row.state))
+    lines.append("end %d" % count)
+    return lines
+
+
+def result_row(all_sequences, macro):
+    """Sequence, row index and description of a fail bit in the last MBIST read."""
+    sequence = next(item for item in all_sequences if item.name == "mbist")
+    slice_index, sram = divmod(macro, 4)
+    return (sequence.name, sequence.marks["result"] + 2 + macro,
+            "the fail bit of slice %d, SRAM%d in the last MBIST read expects 1" % (slice_index, sram))
+
+
+def apb_lines(title, faults, comments=()):
+    result = RESULT_DONE | fail_bits(faults) | (0 if faults else RESULT_PASS)
+    operations = [
+        ("read", ID, ID_VALUE, 0xFFFF_FFFF),
+        ("read", STATUS, 0, 0xFF),
+        ("write", CMD, CMD_BIST, None),
+        ("read", STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY),
+        ("poll", STATUS, 0, STATUS_BIST_BUSY),
+        ("read", BIST_RESULT, result, 0xFFFF_FFFF),
+        ("read", STATUS, STATUS_ROWS_VALID, 0xFF),
+    ]
+    lines = ["# %s, generated by %s; edit the generator, not this file" % (title, GENERATOR)]
+    lines += ["# %s" % comment for comment in comments]
+    lines.append("# read ADDRESS EXPECTED MASK, write ADDRESS DATA, poll ADDRESS EXPECTED MASK LIMIT; "
+                 "hexadecimal, every transfer without apb_pslverr")
+    for kind, address, value, mask in operations:
+        if kind == "write":
+            lines.append("write %03x %08x" % (address, value))
+        elif kind == "poll":
+            lines.append("poll %03x %08x %08x %d" % (address, value, mask, POLL_LIMIT))
+        else:
+            lines.append("read %03x %08x %08x" % (address, value, mask))
+    lines.append("end %d" % len(operations))
+    return lines, operations
+
+
+# document tables
+
+def cell_bits(bits):
+    if all(bit is None for bit in bits):
+        return ""
+    if len(bits) > 8 and len(set(bits)) == 1:
+        return "%s, %s cycles" % (bits[0], "{:,}".format(len(bits)))
+    if len(bits) > 8 and len(set(bits[:-1])) == 1:
+        return "%s, %s cycles, then %s" % (bits[0], "{:,}".format(len(bits) - 1), bits[-1])
+    text = "".join("x" if bit is None else str(bit) for bit in bits)
+    return " ".join(text[index:index + 4] for index in range(0, len(text), 4))
+
+
+def list_table(header, rows, widths=None, title=None):
+    lines = [".. list-table::" + (" " + title if title else ""), "   :header-rows: 1"]
+    if widths:
+        lines.append("   :widths: " + " ".join(str(width) for width in widths))
+    lines.append("")
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            lines.append(("   * - " if index == 0 else "     - ") + cell if cell else ("   * -" if index == 0 else "     -"))
+    return lines
+
+
+def row_kind(rows, index):
+    row = rows[index]
+    if not row.trst_n:
+        return "reset"
+    if row.state.startswith("Shift"):
+        return row.state
+    idle_run = [item for item in rows[max(index - 1, 0):index + 2] if item.state == "Run-Test/Idle"]
+    if row.state == "Run-Test/Idle" and len(idle_run) > 1:
+        return "idle"
+    return "move"
+
+
+def state_path(rows):
+    """States in order, each with its cycle count where it lasts more than one."""
+    runs = []
+    for row in rows:
+        if runs and runs[-1][0] == row.state:
+            runs[-1][1] += 1
+        else:
+            runs.append([row.state, 1])
+    return ", ".join(state if count == 1 else "%s (%d)" % (state, count) for state, count in runs)
+
+
+def sequence_table(sequence, first):
+    groups = []
+    for index in range(len(sequence.rows)):
+        kind = row_kind(sequence.rows, index)
+        if groups and groups[-1][0] == kind:
+            groups[-1][1].append(index)
+        else:
+            groups.append((kind, [index]))
+    rows = []
+    for kind, members in groups:
+        number = first + members[0]
+        span = str(number) if len(members) == 1 else "%d to %d" % (number, number + len(members) - 1)
+        picked = [sequence.rows[index] for index in members]
+        name = state_path(picked) + (", ``jtag_trst_n`` at 0" if kind == "reset" else "")
+        rows.append([span, name, cell_bits([row.tms for row in picked]), cell_bits([row.tdi for row in picked]),
+                     cell_bits([row.tdo for row in picked])])
+    return list_table(["cycles", "TAP state", "``jtag_tms``", "``jtag_tdi``", "``jtag_tdo``"], rows,
+                      widths=[12, 30, 20, 20, 24], title=sequence.title)
+
+
+def result_table(all_sequences, first_rows, faults):
+    sequence = next(item for item in all_sequences if item.name == "mbist")
+    start = first_rows["mbist"] + sequence.marks["result"]
+    failing = fail_bits(faults)
+    rows = [[str(start), "0", "``done``", "1", "1", ""],
+            [str(start + 1), "1", "``busy``", "0", "0", ""]]
+    for macro in range(16):
+        slice_index, sram = divmod(macro, 4)
+        rows.append([str(start + 2 + macro), str(2 + macro), "fail of slice %d, SRAM%d" % (slice_index, sram), "0",
+                     str((failing >> macro) & 1), "``%s``" % (SRAM_PATH % (slice_index, sram))])
+    return list_table(["cycle", "bit", "field", "sound", "fault run", "macro"], rows,
+                      widths=[10, 6, 26, 8, 10, 40], title="Last MBIST read")
+
+
+def apb_table(operations, faults_operations):
+    rows = []
+    for step, ((kind, address, value, mask), fault) in enumerate(zip(operations, faults_operations), 1):
+        name = {ID: "ID", CMD: "CMD", STATUS: "STATUS", BIST_RESULT: "BIST_RESULT"}[address]
+        where = "``%s`` (0x%03X)" % (name, address)
+        if kind == "write":
+            rows.append([str(step), "write " + where, "0x%04X_%04X" % (value >> 16, value & 0xFFFF), "", ""])
+            continue
+        action = "read %s until it matches" % where if kind == "poll" else "read " + where
+        expected = "0x%04X_%04X" % (value >> 16, value & 0xFFFF)
+        fault_value = fault[2]
+        if fault_value != value:
+            expected += ", fault run 0x%04X_%04X" % (fault_value >> 16, fault_value & 0xFFFF)
+        rows.append([str(step), action, "", expected, "0x%04X_%04X" % (mask >> 16, mask & 0xFFFF)])
+    return list_table(["step", "access", "write data", "read data", "mask"], rows, widths=[6, 36, 14, 32, 14])
+
+
+def document_regions(all_sequences, operations, fault_operations, faults):
+    first_rows = {}
+    count = 0
+    for sequence in all_sequences:
+        first_rows[sequence.name] = count + 1
+        count += len(sequence.rows)
+    jtag = []
+    for sequence in all_sequences:
+        jtag += sequence_table(sequence, first_rows[sequence.name]) + [""]
+    jtag += result_table(all_sequences, first_rows, faults)
+    return {"jtag": jtag, "apb": apb_table(operations, fault_operations)}
+
+
+def replace_regions(text, regions):
+    lines = text.split("\n")
+    output = []
+    index = 0
+    found = set()
+    while index < len(lines):
+        line = lines[index]
+        output.append(line)
+        index += 1
+        prefix = ".. generated by %s: " % GENERATOR
+        if not line.startswith(prefix):
+            continue
+        name = line[len(prefix):].strip()
+        if name not in regions:
+            raise ValueError("the document names a region %s that the generator does not write" % name)
+        end = index
+        while end < len(lines) and lines[end] != ".. end of generated text":
+            end += 1
+        if end == len(lines):
+            raise ValueError("region %s has no end line" % name)
+        output += [""] + regions[name] + [""]
+        index = end
+        found.add(name)
+    missing = set(regions) - found
+    if missing:
+        raise ValueError("the document has no region %s" % ", ".join(sorted(missing)))
+    return "\n".join(output)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="JTAG and APB vectors of the memory BIST and test-mode entry, "
+                                                 "and their tables in the scan and BIST description")
+    parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"), help="folder of the vector files")
+    parser.add_argument("--doc", default=os.path.join(ROOT, "doc", "scan_and_bist.rst"))
+    parser.add_argument("--manufacturer-id", type=lambda text: int(text, 0), default=0,
+                        help="the chip's 11-bit JEDEC code, the MANUFACTURER_ID of vcu_top")
+    parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
+    args = parser.parse_args()
+    if not 0 <= args.manufacturer_id < 1 << 11:
+        parser.error("the manufacturer code has 11 bits")
+
+    sound = sequences(args.manufacturer_id, [])
+    faulty = sequences(args.manufacturer_id, FAULTS)
+    flip = result_row(sound, 4 * FLIPPED_SLICE + FLIPPED_SRAM)
+    fault_note = ["run with %s" % fault_plusarg(FAULTS)]
+    apb, operations = apb_lines("APB sequence of the memory BIST", [])
+    apb_fault, fault_operations = apb_lines("APB sequence of the memory BIST with stuck SRAM bits", FAULTS, fault_note)
+    outputs = {
+        os.path.join(args.cases, "tap_vectors.txt"): vector_lines("JTAG vectors of vcu_top", sound),
+        os.path.join(args.cases, "tap_vectors_fault.txt"):
+            vector_lines("JTAG vectors of vcu_top with stuck SRAM bits", faulty, fault_note),
+        os.path.join(args.cases, "tap_vectors_flipped.txt"):
+            vector_lines("JTAG vectors of vcu_top with one expected bit wrong", sound, flip=flip),
+        os.path.join(args.cases, "tap_vectors_apb.txt"): apb,
+        os.path.join(args.cases, "tap_vectors_apb_fault.txt"): apb_fault,
+    }
+    texts = {path: "\n".join(lines) + "\n" for path, lines in outputs.items()}
+    with open(args.doc) as document:
+        current_doc = document.read()
+    texts[args.doc] = replace_regions(current_doc, document_regions(sound, operations, fault_operations, FAULTS))
+
+    stale = 0
+    for path, text in texts.items():
+        if args.check:
+            try:
+                with open(path) as existing:
+                    same = existing.read() == text
+            except FileNotFoundError:
+                same = False
+            if not same:
+                print("stale: %s" % os.path.relpath(path))
+                stale += 1
+        else:
+            with open(path, "w") as output:
+                output.write(text)
+            print("wrote %s" % os.path.relpath(path))
+    if args.check:
+        print("%d of %d files differ from the generator" % (stale, len(texts)))
+        return 1 if stale else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
