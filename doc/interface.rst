@@ -373,7 +373,7 @@ The TAP holds its start request until the core acknowledges it, a few ``jtag_tck
 A TAP request made while ``rst_n`` is low is served once ``rst_n`` has been released.
 BIST holds the streams off, waits for the pipelines to drain, stops a running flush after its current row (both beats of every row read so far are still sent) and sets ``flush_abandoned``, then runs March C- on every SRAM at once.
 An active report is abandoned.
-The run takes about 5,200 cycles.
+The run takes 5,132 cycles of clk from the start request to done.
 Afterwards every row is zero, ``rows_valid`` is 1, and ``BIST_RESULT`` holds the result.
 
 JTAG TAP

@@ -144,9 +144,16 @@ test-check-scan-wire:
 	$(call need,$(SLICE_CHECK_DEF))
 	PLATFORM_DIR=$(CHECK_PLATFORM) tests/check_scan_wire.sh $(SLICE_CHECK_DEF)
 
+# the GDS merge refuses a missing macro layout and a cell that two files draw otherwise
+.PHONY: test-def-to-gds
+test-def-to-gds:
+	$(call need,$(SLICE_CHECK_DEF) $(TOP_CHECK_DEF) $(SLICE_CHECK_LEF))
+	LAYOUT_PYTHON=$(LAYOUT_PYTHON) tests/check_def_to_gds.sh $(SLICE_CHECK_DEF) $(TOP_CHECK_DEF) $(SLICE_CHECK_LEF) \
+	  $(PLATFORM_DIR)/sg13g2.lyt $(GDS_LEFS) $(GDS_CELLS)
+
 # all of them
 .PHONY: checks test-checks
 checks: check-scan-shift-slice check-scan-shift-top check-xprop check-tap-vectors check-flat-timing \
   check-port-skew check-channels check-scan-wire
 test-checks: test-check-scan-shift test-check-xprop test-check-flat-timing test-check-port-skew \
-  test-check-channels test-check-scan-wire
+  test-check-channels test-check-scan-wire test-def-to-gds
