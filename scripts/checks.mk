@@ -144,6 +144,19 @@ test-check-scan-wire:
 	$(call need,$(SLICE_CHECK_DEF))
 	PLATFORM_DIR=$(CHECK_PLATFORM) tests/check_scan_wire.sh $(SLICE_CHECK_DEF)
 
+# stand-alone constraints for the hand-off, and their read-back against sign-off's slacks
+HANDOFF_SDC ?= $(CHECKS)/handoff_sdc
+.PHONY: handoff-sdc check-handoff-sdc test-check-handoff-sdc
+handoff-sdc:
+	python3 scripts/handoff_sdc.py --out $(HANDOFF_SDC) --logs $(HANDOFF_SDC)/logs --jobs 4
+
+check-handoff-sdc: handoff-sdc
+	$(call report,python3 scripts/handoff_sdc_check.py --sdc $(HANDOFF_SDC) --work $(CHECKS)/handoff_sdc_check \
+	  --jobs 4,handoff_sdc)
+
+test-check-handoff-sdc:
+	tests/check_handoff_sdc.sh $(CHECKS)/test_handoff_sdc
+
 # the GDS merge refuses a missing macro layout and a cell that two files draw otherwise
 .PHONY: test-def-to-gds
 test-def-to-gds:
@@ -154,6 +167,6 @@ test-def-to-gds:
 # all of them
 .PHONY: checks test-checks
 checks: check-scan-shift-slice check-scan-shift-top check-xprop check-tap-vectors check-flat-timing \
-  check-port-skew check-channels check-scan-wire
+  check-port-skew check-channels check-scan-wire check-handoff-sdc
 test-checks: test-check-scan-shift test-check-xprop test-check-flat-timing test-check-port-skew \
-  test-check-channels test-check-scan-wire test-def-to-gds
+  test-check-channels test-check-scan-wire test-def-to-gds test-check-handoff-sdc
