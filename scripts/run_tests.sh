@@ -22,9 +22,9 @@ step sram-rule-unit make sram-rule-unit
 step tap-vectors-unit make tap-vectors-unit
 
 # bench, coverage and mutants of both levels run beside the flow
-signoff run signoff/vcu_top.toml --only lock,design,bench,coverage,mutants --out build/steps/signoff_top -j 6 > build/steps/signoff-top.log 2>&1 &
+signoff run signoff/vcu_top.toml --only lock,design,bench,coverage,mutants --out build/steps/signoff_top -j 6 > build/steps/signoff-top-run.log 2>&1 &
 top_job=$!
-signoff run signoff/vcu_slice.toml --only lock,design,bench,coverage,mutants --out build/steps/signoff_slice -j 6 > build/steps/signoff-slice.log 2>&1 &
+signoff run signoff/vcu_slice.toml --only lock,design,bench,coverage,mutants --out build/steps/signoff_slice -j 6 > build/steps/signoff-slice-run.log 2>&1 &
 slice_job=$!
 
 step synth make synth
@@ -36,8 +36,8 @@ step early-slice signoff run signoff/vcu_slice.toml --early build/vcu_slice/3_pl
 step early-top signoff run signoff/vcu_top.toml --early build/vcu_top/synth/vcu_top.v --out build/steps/early_top -j 4
 
 step signoff-top wait $top_job
-tail -n 2 build/steps/signoff-top.log
+tail -n 2 build/steps/signoff-top-run.log
 step signoff-slice wait $slice_job
-tail -n 2 build/steps/signoff-slice.log
+tail -n 2 build/steps/signoff-slice-run.log
 
 summary

@@ -1,6 +1,7 @@
 include = "signoff/vcu_top.limits.toml"
 design = "designs/vcu_top.json"
-# the top runs for hours on this machine: every tool gets four times its usual time
+# The kit's latch-up rules, among the extra rules, run on one core for 69 minutes at the top
+# (run 020), so every tool gets four times its usual time.
 patience = 4
 
 [vars]
@@ -125,8 +126,3 @@ reason = "static while bist done is 1, and captured by the tap only after done's
 scheme = "static"
 from = ["u_tap.test_mode*"]
 reason = "set over jtag before a test starts and held through it"
-
-# the kit's main rules only: over 10,000 cells a release leaves the extra rules out as well,
-# so every run of the top is held to the rules that its release is held to
-[decks]
-extra_rules = false
