@@ -15,7 +15,7 @@ Hand-off
    * - view
      - content
    * - GDS
-     - ``vcu_top`` with the slices and SRAMs merged in, each cell once: the slice's cells equal the slice's own GDS, and the kit's cells the kit's files (one box on layer 189/4 of the SRAM, its outline, is left out by the layout writer at both levels)
+     - ``vcu_top`` and ``vcu_slice``, each streamed by KLayout from the level's routed DEF, with the cells taken from the kit's standard-cell and SRAM GDS files and, at the top, from the slice's GDS. Every cell is written once and exactly as its source file draws it, and a cell that two files draw differently stops the step. The SRAM keeps its outline box on layer 189/4. Neither level carries metal fill.
    * - LEF abstracts
      - ``vcu_top`` for the chip's floorplan, and ``vcu_slice``
    * - netlists
@@ -25,9 +25,13 @@ Hand-off
    * - SPEF
      - each level at each corner, maximum RC at slow and minimum at fast
    * - constraints
-     - one SDC for each mode: ``func``, ``shift``, ``capture`` and ``bist``
-   * - scan and BIST description
-     - the scan and BIST manual, with the order and length of every chain from the stitched netlist
+     - one stand-alone SDC for each level and mode, described under Constraints by mode
+   * - scan and BIST
+     - the chain file ``build/handoff/scan/chains.txt``, written from the final netlists of both levels by ``scripts/scan_chains.py``, and the JTAG and APB vector files beside it (``jtag_vectors.txt``, ``apb_vectors.txt``), all described in the scan and BIST manual
+   * - documents
+     - this manual, the interface manual and the scan and BIST manual
+   * - manifest
+     - ``build/handoff/MANIFEST.txt``, with the size and SHA-256 of every file in the hand-off
 
 The views are built and gathered as follows:
 
@@ -39,39 +43,89 @@ The views are built and gathered as follows:
    * - ``make signoff``
      - every level from a clean checkout to GDS, the sign-off command at each level, which also extracts the parasitics, and the project's checks
    * - ``make handoff``
-     - gathers the GDS, netlists, both levels' LEF and Liberty, the SPEF of both levels and the constraints by mode into build/handoff, and fails if any is missing
+     - gathers the GDS, netlists, both levels' LEF and Liberty, the SPEF of both levels and the documents into build/handoff, writes the constraints by mode and the chain file there, and ends with the manifest. It fails if any file is missing or empty.
    * - ``make top-views``
      - the top's LEF and its Liberty view at each corner (``make slice-views`` the slice's)
 
-The top's Liberty views are written in the functional mode; shift, capture and BIST are timed inside the block by its own constraints.
+The top's Liberty views are written in the functional mode.
+Shift, capture and BIST are timed inside the block by its own constraints.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 3,779.52 by 1,890.00 um.
-It uses every routing layer up to TopMetal2, so the chip routes no wire across it.
+The block is a rectangle of 3,779.52 by 1,890.00 um, with its origin at the south-west corner.
+The four slices, each 912.48 by 1,205.82 um, stand in a row 22.68 um above the south edge, with their west edges at x = 20.16, 962.40, 1,904.64 and 2,846.88 um for ``u_slice0`` to ``u_slice3``.
+The top's logic fills the band above them.
+
+Signal pins on the north edge are 0.20 by 0.72 um on Metal4, and those on the west and east edges are 0.72 by 0.20 um on Metal3.
+The table gives the range of pin centres as the top's LEF has them, x along the north edge and y along the west and east edges.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-     - position
-   * - north
-     - ``err_valid[i]``, ``err_ready[i]``, ``err_data[32i+31:32i]``
-     - above slice i, slice 0 at the west
-   * - north
-     - ``clk``, ``rst_n``
-     - at the centre
-   * - east
-     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
-     - within the north band, 638.82 um high
-   * - west
-     - APB, JTAG and scan ports
-     - within the north band, 638.82 um high
-   * - north and south
-     - VDD and VSS taps
+   * - ports
+     - edge
+     - layer
+     - position (um)
+   * - ``err_valid[0]``, ``err_ready[0]``, ``err_data[31:0]``
+     - north
+     - Metal4
+     - x 880.32 to 912.00
+   * - ``err_valid[1]``, ``err_ready[1]``, ``err_data[63:32]``
+     - north
+     - Metal4
+     - x 1,181.76 to 1,854.72
+   * - ``err_valid[2]``, ``err_ready[2]``, ``err_data[95:64]``
+     - north
+     - Metal4
+     - x 1,924.80 to 2,116.80
+   * - ``err_valid[3]``, ``err_ready[3]``, ``err_data[127:96]``
+     - north
+     - Metal4
+     - x 2,867.52 to 2,899.20
+   * - ``rst_n``, ``clk``
+     - north
+     - Metal4
+     - x 1,878.72 and 1,901.76
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
+     - east
+     - Metal3
+     - y 1,294.44 to 1,638.00
+   * - ``apb_*``, with ``apb_pclk`` and ``apb_presetn``
+     - west
+     - Metal3
+     - y 1,239.84 to 1,448.16
+   * - ``jtag_tck``, ``jtag_trst_n``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
+     - west
+     - Metal3
+     - y 1,371.72 to 1,387.68
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west
+     - Metal3
+     - y 1,239.00 to 1,800.96
+   * - ``VDD``, ``VSS``
+     - taps near north and south, strap ends on west and east
+     - TopMetal2
      - under Power
+
+Each stream's pins lie above its own slice, and no signal pin is on the south edge.
+
+Layers and keep-outs
+--------------------
+
+The block uses every routing layer of the kit, Metal1 to TopMetal2.
+The top's LEF has an obstruction over the whole outline on each of the seven layers, and the TopMetal2 straps run across the full width, so the chip may route nothing over the block.
+
+The LEF gives no halo.
+The block's Metal3, Metal4 and TopMetal2 reach the outline at the signal pins and the strap ends, and its Metal2 and Metal5 come within 0.7 um of it.
+The chip must therefore keep its own shapes at the kit's spacing from the outline on every layer.
+
+The block is handed over without metal fill, and its sign-off did not check density.
+The chip's fill must meet the kit's density and fill rules across the block, over the SRAMs and beside the TopMetal2 straps included.
+The kit's SRAM LEF obstructs Metal1 and Metal3 over the whole macro and Metal2 and Metal4 in parts, and nothing above Metal4.
+The SRAM's GDS draws on Metal1 to Metal4 only and carries no no-fill layer, and its datasheet states no fill keep-out.
+Inside the block, Metal5 and TopMetal1 straps of the slices and the top's TopMetal2 straps run over the SRAMs.
+No keep-out for fill could be determined beyond these, and the density that the block reaches without fill was not measured.
 
 Clocks
 ------
@@ -96,6 +150,29 @@ The three clocks are asynchronous to each other, and the chip may derive them fr
 Every crossing inside the block has its own synchronizer, so the chip needs only to declare the clocks asynchronous.
 In test mode the APB half runs on ``clk``, and ``apb_pclk`` may stop.
 ``jtag_tck`` is needed to set and clear ``test_mode``, and may stop in between.
+
+The chip balances each clock at the block's pin against the insertion delay of the top's Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``).
+The table gives the rising-edge values at an input transition of 0.1 ns (run 020).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow, min to max
+     - typical, min to max
+     - fast, min to max
+   * - ``clk``
+     - 1.883 to 2.152 ns
+     - 1.219 to 1.431 ns
+     - 0.842 to 1.033 ns
+   * - ``apb_pclk``
+     - 0.808 to 0.887 ns
+     - 0.523 to 0.578 ns
+     - 0.357 to 0.396 ns
+   * - ``jtag_tck``
+     - 0.463 to 0.482 ns
+     - 0.321 to 0.331 ns
+     - 0.232 to 0.241 ns
 
 Resets
 ------
@@ -123,7 +200,7 @@ After every release of ``rst_n`` the rows are invalid, because an assertion can 
 ``err_ready`` then stays 0 and the ``flush`` command is refused until a clear or a BIST run has written every row.
 The chip's start-up sequence must therefore issue ``clear`` (``CMD`` bit 2) or ``bist`` (``CMD`` bit 3, or the TAP's MBIST register) after each ``rst_n``.
 A clear takes about 1,040 cycles of ``clk`` and writes ``P_INIT`` into every diagonal slot.
-BIST takes about 5,200 cycles and leaves every P at 0, so a clear is the usual choice before traffic.
+BIST takes 5,132 cycles of ``clk`` from the start request to ``done``, about 42.8 us at 120 MHz (the scan and BIST manual, section Run time), and leaves every P at 0, so a clear is the usual choice before traffic.
 
 ``jtag_tms`` must be 1 when ``jtag_trst_n`` rises.
 The TAP has no release synchronizer and acts on the first rising edge of ``jtag_tck``, so a 0 there would take it out of Test-Logic-Reset, out of step with the chip's TAP.
@@ -173,31 +250,127 @@ Every input is taken as driven by an ``sg13g2_buf_4``, every output as loaded wi
 
 ``jtag_tdo`` changes on the falling edge of ``jtag_tck``, so its share inside the block is half a period shorter.
 Every other port, and the functional ports in shift and capture, has 40% of its clock's period each way.
-The Liberty views give the block's clock insertion delay, from which the chip balances ``clk`` at the block's pin.
+
+Constraints by mode
+-------------------
+
+The hand-off holds one SDC for each level and mode in ``build/handoff/sdc/<level>/<mode>.sdc``.
+Each is written from the final timing session and needs no other file.
+It holds the clocks, uncertainty, 5% on-chip variation derates, case analysis, exceptions, driving cells, loads and port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``apb_pclk``
+     - ``jtag_tck``
+   * - ``func``
+     - 0
+     - 0
+     - 8.333 ns (120 MHz)
+     - 20 ns
+     - 50 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns (25 MHz)
+     - not defined
+     - 50 ns
+   * - ``capture``
+     - 1
+     - 0
+     - 40 ns (25 MHz)
+     - not defined
+     - 50 ns
+   * - ``bist``
+     - 0
+     - 0
+     - 8.333 ns (120 MHz)
+     - 20 ns
+     - 50 ns
+
+``test_mode`` is set by case analysis on the output of the TAP's SCAN register in the top and on the ``test_mode`` port of the slice, and ``scan_en`` on its port at both levels.
+In shift and capture the APB half runs on ``clk``, so ``apb_pclk`` is not a clock there.
+The ``bist`` mode times the functional clocks with the March engine running, which the slice's file sets by case analysis on the engine's busy flag.
+The top's ``bist`` file equals its ``func`` file.
+
+Each port budget is given against a named register clock pin of its clock (``-reference_pin``), as the block's sign-off constraints choose it at the slow corner, so that the budget follows the block's clock latency at every corner.
+The files are meant for the routed netlist with propagated clocks, and recovery, removal and clock-gating checks must be enabled in the timer.
+Every file was checked on the final netlist and parasitics to give the sign-off run's worst setup and hold slack within 10 ps, at slow and fast in each mode (run 020).
 
 Power
 -----
 
 The block has one supply, VDD at 1.20 V nominal, and VSS.
-VDD and VSS each enter at five TopMetal2 taps on the north and south edges, at fractions of the width:
+The top's TopMetal2 straps are 10 um wide and run across the full width, each net every 100 um, VDD from y = 42.68 um to 1,842.68 um and VSS from 92.68 um to 1,792.68 um.
+VDD and VSS each enter at five taps on the outermost straps of their net, drawn as 10 by 10 um TopMetal2 pin squares centred on the points below.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - VDD
-     - VSS
-   * - north
-     - 1/6, 1/2 and 5/6
-     - 1/3 and 2/3
-   * - south
-     - 1/3 and 2/3
-     - 1/6, 1/2 and 5/6
+   * - net
+     - edge
+     - x (um)
+     - y (um)
+   * - VDD
+     - north
+     - 629.92, 1,889.76 and 3,149.60
+     - 1,842.68
+   * - VSS
+     - north
+     - 1,259.84 and 2,519.68
+     - 1,792.68
+   * - VDD
+     - south
+     - 1,259.84 and 2,519.68
+     - 42.68
+   * - VSS
+     - south
+     - 629.92, 1,889.76 and 3,149.60
+     - 92.68
 
 The chip's grid must connect to all ten taps, which are the only supply sources in the block's drop analysis.
-Inside the block the static drop is at most 1.6% per rail at the power of the sustained update pass, or 2% at 1.25 times that power, shared as 0.6% in the slices and 1.0% in the top.
+The LEF also gives a 2 by 10 um pin at both ends of every strap on the west and east edges, but a supply through those ends alone has not been analysed.
+Note that each VSS tap lies on the second strap from its edge, behind the outermost VDD strap, so a TopMetal2 connection from beyond the edge cannot reach it without crossing VDD.
+
+Inside the block the static drop is at most 1.6% per rail at the power of the sustained update pass, or 2% at 1.25 times that power, shared as 1.0% in the top and 0.6% in the slices (the specification, section Power).
+The drop is proportional to the current, so the figures at 1.25 times are the measured ones scaled by 1.25.
+The combined figure is the sum of the two levels' worst figures, which bounds the drop at any cell in a slice.
 The chip's own drop to the taps comes on top of this.
-The power of the sustained update pass, measured by the sign-off command on the routed block, is given with its run in the README's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop
+     - limit
+     - VDD
+     - VSS
+     - source
+   * - top, taps to the slices' pins
+     - 1.0%
+     - 0.903%
+     - 0.610%
+     - run 019
+   * - slice, its pins to its cells
+     - 0.6%
+     - 0.068%
+     - 0.094%
+     - run 020
+   * - top and slice, at the workload power
+     - 1.6%
+     - 0.971%
+     - 0.704%
+     - runs 019 and 020
+   * - top and slice, at 1.25 times the workload power
+     - 2%
+     - 1.214%
+     - 0.880%
+     - runs 019 and 020, scaled
+
+The power of the sustained update pass, measured by the sign-off command on the routed block in the functional mode at the typical corner, is 185.1 mW, of which the four slices draw 172.0 mW (run 019).
 
 Test
 ----
