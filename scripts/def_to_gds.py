@@ -121,6 +121,10 @@ empty = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell())
 if empty:
     sys.exit("def_to_gds: no layout for " + " ".join(empty))
 
+# no dates in the file, so that a rebuild gives the same bytes
 layout.cleanup()
-layout.write(arguments.out)
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(arguments.out, save)
 print(f"def_to_gds: {top.name}, {layout.cells()} cells, {len(merge.sources)} from {len(arguments.gds)} files")
