@@ -353,7 +353,7 @@ The chip's own drop to the taps comes on top of this.
      - 1.0%
      - 0.903%
      - 0.610%
-     - run 019
+     - run 020
    * - slice, its pins to its cells
      - 0.6%
      - 0.068%
@@ -363,14 +363,14 @@ The chip's own drop to the taps comes on top of this.
      - 1.6%
      - 0.971%
      - 0.704%
-     - runs 019 and 020
+     - run 020
    * - top and slice, at 1.25 times the workload power
      - 2%
      - 1.214%
      - 0.880%
-     - runs 019 and 020, scaled
+     - run 020, scaled
 
-The power of the sustained update pass, measured by the sign-off command on the routed block in the functional mode at the typical corner, is 185.1 mW, of which the four slices draw 172.0 mW (run 019).
+The power of the sustained update pass, measured by the sign-off command on the routed block in the functional mode at the typical corner, is 185.1 mW, of which the four slices draw 172.0 mW (run 020).
 
 Test
 ----

@@ -15,7 +15,7 @@ vcu_slice,power_mw,42.9909
 vcu_slice,setup_slack_ns,0.284851
 vcu_slice,synth_cells,11157
 vcu_slice,timed_endpoints,20839
-vcu_slice,wire_length_um,1.45145e+06
+vcu_slice,wire_length_um,1.45146e+06
 vcu_top,bench_flush_cycles,4109
 vcu_top,bench_report_cycles,16392
 vcu_top,bench_update_end_ns,147263
