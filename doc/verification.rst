@@ -248,6 +248,7 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures coverage over all eleven runs and draws mutants of the RTL at each level, the slice's inside the top where it stands.
+The figures are those of run 021, whose draws are the same as those of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -258,15 +259,15 @@ The sign-off command measures coverage over all eleven runs and draws mutants of
      - mutants caught
      - control mutants caught
    * - ``vcu_top``
-     - 100% (859 of 859)
-     - 100% (400 of 400)
-     - 28 of 30
+     - 100% (877 of 877)
+     - 100% (416 of 416)
+     - 26 of 30
      - 18 of 20
    * - ``vcu_slice``
-     - 100% (344 of 344)
-     - 100% (124 of 124)
+     - 100% (362 of 362)
+     - 100% (140 of 140)
      - 27 of 30
-     - 15 of 20
+     - 14 of 20
 
 Each survivor of a draw was given a run that catches it where a port can see it: the fault model for the March engine's compare, pattern and operation order, the length of an idle BIST run for its element and address sequence, four band tables for the band compare of each stream, and the test-mode flush for the SRAM wrappers' forced read data.
 The survivors below remain, because no port of the top can observe them.
@@ -298,6 +299,12 @@ The survivors below remain, because no port of the top can observe them.
    * - March engine, ``done``
      - set at the start of a run or from Settle on
      - The top takes ``done`` only with ``busy`` at 0, and only after a 12-cycle drain in which ``busy`` has risen, so ``done`` during a run is never seen. The slice's ``bist_done`` output adds nothing that the top uses beyond ``busy``.
+   * - coefficient pipeline, forwarded P
+     - one bit inverted at the output of its register
+     - The register holds through its own output, so after a load the inverted bit is wrong in the first cycle, right in the second, and so on. Operations enter the slices only at the end of even cycles, so P is taken from the register only at stage 5 of an operation two places behind one of the same row, which is the second cycle after that one's load at stage 7. Inverted at the select alone, the same bit in the same slice is caught by runs stalls, hazards, bands and resets.
+   * - coefficient pipeline, forwarded P
+     - load enable inverted
+     - The register then loads in every cycle but stage 7. Its source, the result register, changes only at the end of stage 6, which falls on the other phase, so the load in the cycle after stage 7 takes the same value, and P is read from the register only in the cycle after that.
    * - power unit rounding
      - bit 0 of the averaging mask stuck at 1
      - Equivalent. Bit 0 enters only through the half-weight bit and the borrow, and the borrow also needs a mask wider than one bit, where bit 0 is 1 anyway. The command's proof did not finish within its minute.

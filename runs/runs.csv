@@ -39,3 +39,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 019,vcu_top,signoff,0.618,0.000,0.075,0,0,432506,top GDS with each cell once: whole run SIGNOFF PASS 30 checks in 17 min (drc 976 s lvs 961 s) and 31 at release; slice 29 at release; make signoff from a clean checkout passes both levels; own LVS of the whole top with the slices inside matches
 020,vcu_slice,signoff,0.285,0.000,0.055,0,0,251587,GDS by KLayout with the SRAM outline box; ECO stage resized one hold buffer; release run from a clean checkout of 2dcc893 SIGNOFF PASS 29 and at release
 020,vcu_top,signoff,0.618,0.000,0.075,0,0,432506,with the kit extra DRC rules (drc 4055 s) SIGNOFF PASS 30 and at release; make signoff of 2dcc893 (v1.0) 9 of 9 steps in 104.5 min; hand-off 32 files
+021,vcu_top,bench,,,,,,,bench coverage and mutants on the release RTL: 26 of 30 and 18 of 20; survivors 0 and 24 (forwarded P inverted) shown unobservable by hand copies
+021,vcu_slice,bench,,,,,,,bench coverage and mutants: 27 of 30 and 14 of 20; survivor 111 (forwarded P load enable) unobservable, 17 the rounding row
