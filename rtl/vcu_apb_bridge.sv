@@ -1,6 +1,7 @@
 module vcu_apb_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
+  input  logic        ack_rst_n,
   input  logic        scan_en,
 
   input  logic        apb_psel,
@@ -66,9 +67,11 @@ module vcu_apb_bridge (
     wdata_hold <= apb_pwdata;
   end
 
+  // reset by the apb reset and by the core reset, so that no acknowledge reaches apb_pready
+  // while the core half is in reset
   vcu_sync u_ack_sync (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n),
+    .rst_n (ack_rst_n),
     .d     (ack_q),
     .q     (ack_sync)
   );

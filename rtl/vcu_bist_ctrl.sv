@@ -20,7 +20,8 @@ module vcu_bist_ctrl (
   output logic           engines_done,
 
   output logic [15:0]    result_fail,
-  output logic           result_done
+  output logic           result_done,
+  output logic [15:0]    tap_fail
 );
 
   logic       request_sync;
@@ -81,6 +82,15 @@ module vcu_bist_ctrl (
     end else if (bist_finish) begin
       result_fail <= fail_q;
       result_done <= 1'b1;
+    end
+  end
+
+  // The tap's copy of the fail bits changes only in the edge that sets result_done, and
+  // neither a start nor rst_n clears it: while the tap's synchronized done can still read 1,
+  // the copy holds the fail bits of the run that done belongs to.
+  always_ff @(posedge clk) begin
+    if (bist_finish) begin
+      tap_fail <= fail_q;
     end
   end
 

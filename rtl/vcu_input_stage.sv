@@ -9,7 +9,6 @@ module vcu_input_stage #(
   input  logic [31:0]      err_data,
 
   input  logic             issue_cycle,
-  input  logic             hold,
   input  logic             hold_next,
   input  logic             release_done,
   input  logic             abandoning,
@@ -43,6 +42,7 @@ module vcu_input_stage #(
   logic        ready_pin_q;
   logic        pin_full_q;
   logic [31:0] pin_q;
+  logic        discard_q;
   logic        done_q;
 
   logic        accept;
@@ -68,9 +68,10 @@ module vcu_input_stage #(
   assign word_tone  = pin_q[27:16];
   assign word_error = pin_q[15:0];
 
-  // handshake at the pins
+  // handshake at the pins; an accepted word leaves at the next issue cycle whatever the
+  // streams' hold, so every command that takes effect after its acceptance finds it applied
   assign accept = err_valid && ready_q;
-  assign leave  = pin_full_q && issue_cycle && !hold;
+  assign leave  = pin_full_q && issue_cycle;
 
   assign pin_full_next = accept || (pin_full_q && !leave);
   assign done_next     = (done_q || (leave && word_last)) && !release_done;
@@ -94,12 +95,15 @@ module vcu_input_stage #(
     end
   end
 
-  // the word goes straight from the pins into this register
+  // the word goes straight from the pins into this register, with the abandon as it stands
+  // in the cycle of its acceptance
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_q <= '0;
+      pin_q     <= '0;
+      discard_q <= 1'b0;
     end else if (ready_q) begin
-      pin_q <= err_data;
+      pin_q     <= err_data;
+      discard_q <= abandoning;
     end
   end
 
@@ -118,7 +122,7 @@ module vcu_input_stage #(
   end
 
   assign misroute = word_tone[11:10] != STREAM;
-  assign send     = leave && !abandoning && !misroute && band_hit;
+  assign send     = leave && !discard_q && !misroute && band_hit;
 
   // transport register to the slice
   always_ff @(posedge clk or negedge rst_n) begin

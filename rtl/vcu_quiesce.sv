@@ -10,6 +10,7 @@ module vcu_quiesce (
   input  logic        flush_busy,
   input  logic        flush_in_flight,
   input  logic [3:0]  issuing,
+  input  logic [3:0]  accepted,
 
   input  logic [8:0]  row_addr_row,
   input  logic [1:0]  row_addr_slice,
@@ -89,11 +90,11 @@ module vcu_quiesce (
 
   assign issue_cycle = !phase_q;
 
-  // cycles since the last operation entered a slice
+  // cycles since the last word was accepted or the last operation entered a slice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_q <= 4'(DRAIN_CYCLES);
-    end else if ((|issuing) || bist_run) begin
+    end else if ((|issuing) || (|accepted) || bist_run) begin
       drain_q <= '0;
     end else if (drain_q != 4'(DRAIN_CYCLES)) begin
       drain_q <= drain_q + 4'd1;

@@ -11,6 +11,7 @@ module vcu_regfile (
   output logic             reg_error,
 
   input  logic             report_active,
+  input  logic             report_open,
   input  logic             flush_busy,
   input  logic             clear_busy,
   input  logic             bist_busy,
@@ -134,10 +135,10 @@ module vcu_regfile (
   assign cmd_one_hot  = reg_wdata[31:7] == '0 && reg_wdata[6:0] != '0 && (reg_wdata[6:0] & (reg_wdata[6:0] - 7'd1)) == '0;
 
   assign cmd_refused[0] = 1'b0;
-  assign cmd_refused[1] = report_active || flush_busy || quiesce_busy || !rows_valid;
+  assign cmd_refused[1] = report_open || flush_busy || quiesce_busy || !rows_valid;
   assign cmd_refused[2] = quiesce_busy;
   assign cmd_refused[3] = quiesce_busy;
-  assign cmd_refused[4] = report_active;
+  assign cmd_refused[4] = report_open;
   assign cmd_refused[5] = quiesce_busy;
   assign cmd_refused[6] = quiesce_busy;
 

@@ -12,6 +12,7 @@ module vcu_report_ctrl (
   input  logic       auto_flush,
 
   output logic       report_active,
+  output logic       report_open,
   output logic       abandoning,
   output logic       release_done,
   output logic       report_done,
@@ -21,7 +22,12 @@ module vcu_report_ctrl (
 
   logic active_q;
   logic abandoning_q;
+  logic open_now;
   logic report_end;
+
+  // a report is open from the cycle in which its first word is accepted, for the commands
+  // that it refuses or abandons
+  assign open_now = active_q || (|accepted);
 
   // a report ends once every stream has delivered its last word and the last sample is written
   assign report_end = active_q && (&done) && written && !quiesce_busy;
@@ -37,13 +43,14 @@ module vcu_report_ctrl (
       if (|accepted) begin
         active_q <= 1'b1;
       end
-      if (active_q && (cmd_abort || bist_request)) begin
+      if (open_now && (cmd_abort || bist_request)) begin
         abandoning_q <= 1'b1;
       end
     end
   end
 
   assign report_active    = active_q;
+  assign report_open      = open_now;
   assign abandoning       = abandoning_q;
   assign release_done     = report_end;
   assign report_done      = report_end && !abandoning_q;

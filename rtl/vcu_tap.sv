@@ -100,7 +100,8 @@ module vcu_tap #(
     end
   end
 
-  // bist status and start acknowledge from clk; the fail bits are static while done is 1
+  // bist status and start acknowledge from clk; the fail bits' copy changes only in the clk
+  // edge that sets done, so it is settled whenever the synchronized done reads 1
   vcu_sync #(
     .WIDTH (3)
   ) u_bist_sync (

@@ -42,6 +42,8 @@ module vcu_top #(
   logic                apb_clk;
   logic                apb_reset_in_n;
   logic                apb_rst_n;
+  logic                ack_reset_in_n;
+  logic                ack_rst_n;
   logic                test_mode;
 
   logic                reg_write;
@@ -73,7 +75,6 @@ module vcu_top #(
 
   logic                issue_cycle;
   logic                written;
-  logic                stream_hold;
   logic                stream_hold_next;
   logic [3:0]          accepted;
   logic [3:0]          done;
@@ -81,6 +82,7 @@ module vcu_top #(
   logic [3:0]          issuing;
 
   logic                report_active;
+  logic                report_open;
   logic                abandoning;
   logic                release_done;
   logic                report_done;
@@ -105,6 +107,7 @@ module vcu_top #(
   logic                bist_finish;
   logic                engines_done;
   logic [15:0]         bist_result_fail;
+  logic [15:0]         tap_bist_fail;
   logic                bist_result_done;
   logic                tap_bist_request;
   logic                tap_bist_ack;
@@ -170,10 +173,22 @@ module vcu_top #(
     .rst_out_n (apb_rst_n)
   );
 
+  // the apb half's acknowledge is also held off while the core half is in reset, so that a
+  // transfer waits for the core reset's release; in test mode rst_n reaches it as above
+  assign ack_reset_in_n = test_mode ? rst_n : (apb_presetn && rst_n);
+
+  vcu_reset_sync u_ack_reset (
+    .clk       (apb_clk),
+    .rst_in_n  (ack_reset_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (ack_rst_n)
+  );
+
   // register access
   vcu_apb_bridge u_apb_bridge (
     .apb_clk     (apb_clk),
     .apb_rst_n   (apb_rst_n),
+    .ack_rst_n   (ack_rst_n),
     .scan_en     (scan_en),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -205,6 +220,7 @@ module vcu_top #(
     .reg_rdata             (reg_rdata),
     .reg_error             (reg_error),
     .report_active         (report_active),
+    .report_open           (report_open),
     .flush_busy            (flush_busy),
     .clear_busy            (clear_busy),
     .bist_busy             (bist_busy),
@@ -258,7 +274,6 @@ module vcu_top #(
   );
 
   // error streams
-  assign stream_hold      = !rows_valid || flush_busy || quiesce_busy;
   assign stream_hold_next = !rows_valid_next || flush_busy_next || quiesce_busy_next;
 
   for (genvar i = 0; i < 4; i++) begin : g_stream
@@ -271,7 +286,6 @@ module vcu_top #(
       .err_ready    (err_ready[i]),
       .err_data     (err_data[32*i +: 32]),
       .issue_cycle  (issue_cycle),
-      .hold         (stream_hold),
       .hold_next    (stream_hold_next),
       .release_done (release_done),
       .abandoning   (abandoning),
@@ -310,6 +324,7 @@ module vcu_top #(
     .bist_request     (bist_request),
     .auto_flush       (auto_flush),
     .report_active    (report_active),
+    .report_open      (report_open),
     .abandoning       (abandoning),
     .release_done     (release_done),
     .report_done      (report_done),
@@ -327,6 +342,7 @@ module vcu_top #(
     .flush_busy      (flush_busy),
     .flush_in_flight (flush_in_flight),
     .issuing         (issuing),
+    .accepted        (accepted),
     .row_addr_row    (row_addr_row),
     .row_addr_slice  (row_addr_slice),
     .row_addr_slot   (row_addr_slot),
@@ -418,6 +434,7 @@ module vcu_top #(
     .slice_fail      (slice_bist_fail),
     .engines_done    (engines_done),
     .result_fail     (bist_result_fail),
+    .tap_fail        (tap_bist_fail),
     .result_done     (bist_result_done)
   );
 
@@ -431,7 +448,7 @@ module vcu_top #(
     .jtag_tdo     (jtag_tdo),
     .bist_done    (bist_result_done),
     .bist_busy    (tap_bist_busy),
-    .bist_fail    (bist_result_fail),
+    .bist_fail    (tap_bist_fail),
     .test_mode    (test_mode),
     .bist_request (tap_bist_request),
     .bist_ack     (tap_bist_ack)
