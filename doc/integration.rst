@@ -205,7 +205,7 @@ BIST takes 5,132 cycles of ``clk`` from the start request to ``done``, about 42.
 ``jtag_tms`` must be 1 when ``jtag_trst_n`` rises.
 The TAP has no release synchronizer and acts on the first rising edge of ``jtag_tck``, so a 0 there would take it out of Test-Logic-Reset, out of step with the chip's TAP.
 
-In test mode ``rst_n`` drives the resets of every scanned register directly, and the TAP stays under ``jtag_trst_n``.
+In test mode ``rst_n`` drives the reset of every scanned register that has one directly, and the TAP stays under ``jtag_trst_n``.
 
 Port timing
 -----------

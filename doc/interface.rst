@@ -183,6 +183,7 @@ The rules for each stream are:
 * ``err_ready`` is 0 while ``rst_n`` is low, until the rows are valid (after a clear or a BIST run), during a flush, and while a clear, a BIST run or an indirect row access is in progress.
 * All four streams share one phase of the core clock, so a source that keeps ``err_valid`` at 1 has a word accepted every second cycle, and a word that arrives in the other phase waits one cycle.
   Words are never lost or reordered.
+* An accepted word is looked up in the band table within two cycles of its acceptance, whatever holds the streams, and is applied before any clear, row access, BIST run or flush that takes effect after its acceptance.
 
 Precoder stream
 ---------------
@@ -213,7 +214,8 @@ APB3
 ----
 
 The APB slave runs on ``apb_pclk`` and reaches the registers on ``clk`` through a request and acknowledge handshake.
-Every transfer has wait states; ``apb_pready`` rises two to five ``apb_pclk`` cycles after ``apb_penable`` (more while ``rst_n`` is low).
+With ``clk`` at 120 MHz and ``apb_pclk`` at 50 MHz, ``apb_pready`` is 0 at the first two to five rising edges of ``apb_pclk`` at which ``apb_penable`` is 1 (two to five wait states).
+A slower ``clk``, and ``rst_n`` held low, add more.
 Reads of undefined bits return 0.
 ``apb_pslverr`` is 1 for a transfer to an address that is not in the map, and for a command that is refused (see ``CMD``).
 A refused or erroneous write changes nothing.
@@ -243,7 +245,7 @@ Register map
      - ``CMD``
      - WO
      - 
-     - one bit a write: [0] ``abort``, [1] ``flush``, [2] ``clear``, [3] ``bist``, [4] ``pilot_load``, [5] ``row_read``, [6] ``row_write``
+     - one bit a write: [0] ``abort``, [1] ``flush``, [2] ``clear``, [3] ``bist``, [4] ``pilot_load``, [5] ``row_read``, [6] ``row_write``; reads as 0
    * - 0x00C
      - ``STATUS``
      - RO, [7] W1C
@@ -253,7 +255,7 @@ Register map
      - ``P_SHIFT``
      - RW
      - 4
-     - [4:0] averaging shift k; writes above 16 store 16
+     - [4:0] averaging shift k; a value above 16 in bits 4:0 stores 16
    * - 0x014
      - ``P_INIT``
      - RW
@@ -355,6 +357,8 @@ A command is also refused in the cases listed below; a refused command has no ef
      - waits for a running flush to end, then writes ``ROW_WDATA`` into slot ``ROW_ADDR.slot`` of that row
 
 ``clear_busy``, ``bist_busy`` and ``row_busy`` rise in the ``clk`` cycle after the command's write is executed, so a ``STATUS`` read that follows the command's transfer sees the command in progress or done.
+``rows_valid`` keeps its value until a clear or BIST run ends.
+For the refusal of ``flush`` and ``pilot_load`` and for the abandon by ``abort`` or BIST, a report counts as active from the cycle in which its first word is accepted, one cycle before ``report_active`` rises.
 A report that is paused by a clear or a row access continues afterwards; these commands do not abandon it.
 
 Indirect row access
@@ -370,8 +374,8 @@ BIST
 BIST can be started by the ``bist`` command or through the TAP's MBIST register.
 A request that arrives while BIST runs is refused (APB) or ignored (JTAG); a request from each side in the same cycle starts one run.
 The TAP holds its start request until the core acknowledges it, a few ``jtag_tck`` cycles later, and an Update-DR in that time starts nothing more.
-A TAP request made while ``rst_n`` is low is served once ``rst_n`` has been released.
-BIST holds the streams off, waits for the pipelines to drain, stops a running flush after its current row (both beats of every row read so far are still sent) and sets ``flush_abandoned``, then runs March C- on every SRAM at once.
+A TAP request made while ``rst_n`` is low is served once ``rst_n`` has been released, and so is one that the TAP still holds when ``rst_n`` cuts its run short.
+BIST holds the streams off, waits for the pipelines to drain, stops a running flush as given under Requests that meet, then runs March C- on every SRAM at once.
 An active report is abandoned.
 The run takes 5,132 cycles of clk from the start request to done.
 Afterwards every row is zero, ``rows_valid`` is 1, and ``BIST_RESULT`` holds the result.
@@ -420,12 +424,14 @@ The manufacturer code is a parameter of ``vcu_top`` that the chip sets.
      - Capture-DR loads
      - Update-DR does
    * - MBIST
-     - [0] ``done``, [1] ``busy``, [17:2] fail bits as in ``BIST_RESULT``
+     - [0] ``done`` and [1] ``busy``, each through a synchronizer, and [17:2] the fail bits of the last finished run while that ``done`` is 1, else 0
      - starts BIST if bit 0 is 1
    * - SCAN
      - [0] ``test_mode``
      - sets ``test_mode`` to bit 0
 
+For up to two ``jtag_tck`` edges after a BIST start or ``rst_n``, Capture-DR of MBIST can still load the finished run's result (``done`` 1 with its fail bits), and after that it loads ``done`` 0 until a run ends.
+``jtag_trst_n`` leaves the result alone, so a read after it still shows a finished run's result.
 ``test_mode`` is 0 after ``jtag_trst_n`` and in Test-Logic-Reset, and is reset by nothing else.
 
 Scan
@@ -433,7 +439,7 @@ Scan
 
 With ``test_mode`` at 1 the chip's test controller drives ``clk``, ``scan_en`` and ``scan_in``.
 The chains are described in *Hermitcrab-VCU scan and memory BIST*.
-In test mode the APB side of the bridge runs on ``clk``, ``rst_n`` resets every register but the TAP's directly, and every SRAM reads as zero.
+In test mode the APB side of the bridge runs on ``clk``, ``rst_n`` drives the reset of every register that has one, but the TAP's, directly, and every SRAM reads as zero.
 
 Requests that meet
 ------------------
@@ -469,8 +475,10 @@ The table gives the outcome wherever two requests can meet on one row, register 
      - nothing
    * - ``pilot_load`` during a report
      - refused with ``apb_pslverr``
-   * - a write to ``P_SHIFT``, ``P_INIT`` or a seed during traffic
-     - the new value reaches the slices once no operation is in flight, so no sample sees a mix of old and new settings
+   * - a write to a seed during traffic
+     - the seed is used only by the next ``pilot_load``, which is refused during a report
+   * - a write to ``P_SHIFT`` or ``P_INIT`` during traffic
+     - the new value reaches all four slices together through one register, which is loaded at the end of every cycle that follows 8 cycles without an accepted word, a word leaving the input register or an operation issued to a slice, so no sample sees a mix of old and new settings
    * - a write to ``BAND`` b during a report
      - words accepted after the write's transfer has completed use the new entry, and words before it the old one; a word accepted during the transfer may use either
    * - a misrouted word while a report is being abandoned
@@ -490,7 +498,7 @@ Resets
      - what it resets
      - what the other ports see
    * - ``rst_n``
-     - every register on ``clk``, the slices and the core half of the APB bridge; the rows become invalid
+     - every register on ``clk`` but the TAP's copy of the BIST fail bits, the slices, the core half of the APB bridge and the APB half's acknowledge synchronizer; the rows become invalid
      - an APB transfer in progress waits with ``apb_pready`` at 0 and completes after ``rst_n`` rises, against the reset registers; the TAP, ``test_mode`` and the JTAG registers are unchanged
    * - ``apb_presetn``
      - the APB half of the bridge, and the core half through a synchronizer
@@ -522,7 +530,7 @@ The ``cfg_`` inputs change only while the slice is idle.
    * - ``smp_valid``
      - in
      - 1
-     - an operation; at most one every two cycles
+     - an operation; operations are an even number of cycles apart
    * - ``smp_op``
      - in
      - 2
@@ -566,7 +574,7 @@ The ``cfg_`` inputs change only while the slice is idle.
    * - ``fl_credit``
      - in
      - 1
-     - pulse: one row of flush credit
+     - pulse: one row of flush credit; at most 15 rows of credit may be held unread
    * - ``fl_valid``
      - out
      - 1
@@ -594,7 +602,7 @@ The ``cfg_`` inputs change only while the slice is idle.
    * - ``bist_done``
      - out
      - 1
-     - 1 from the end of a run until the next start or reset
+     - 1 from the end of a run until the next start or reset, first sampled as 1 at the 5,129th rising edge of ``clk`` after the edge that samples ``bist_start`` at 1
    * - ``bist_fail``
      - out
      - 4

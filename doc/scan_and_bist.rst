@@ -70,7 +70,7 @@ Scan ports
    * - ``rst_n``
      - in
      - 1
-     - reset of every scanned register, held at 1 during shift
+     - reset of every scanned register that has one, held at 1 during shift
    * - ``scan_en``
      - in
      - 1
@@ -343,7 +343,7 @@ Unloading shifts the captured response out in the same cycles as the next load s
 
 The steps from shift off to the next load repeat for every pattern.
 The cycles without a pulse on either side of the capture give ``scan_en``, whose change is not timed, a whole period to settle across its buffer tree.
-A capture cycle that holds ``rst_n`` at 0 resets every scanned register directly, and ``test_mode`` holds through it.
+A capture cycle that holds ``rst_n`` at 0 resets every scanned register that has a reset directly, and ``test_mode`` holds through it.
 The reset step at the start is optional, and it sets every flip-flop that has a reset, the last of each chain among them, so that ``scan_out`` is known before the first pulse.
 N patterns take (N + 1) L + 3N + 2 cycles, or about 1,599 cycles (64 us) a pattern at 25 MHz.
 
@@ -412,20 +412,26 @@ A run on an idle block takes 5,132 cycles of ``clk``, or 42.8 us at 120 MHz, fro
 
    * - part
      - cycles
-   * - start: the request leaves the quiesce sequencer, the top's start register and the slice's input register
+   * - start: the quiesce sequencer and the top's start register, up to the edge at which the slices sample ``bist_start``
+     - 2
+   * - slice: its input register, up to the March engine's start
+     - 1
+   * - slice: entry, ``A_BIST_EN`` rises with ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before, at and after it
      - 3
-   * - entry: ``A_BIST_EN`` rises with ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before, at and after it
-     - 3
-   * - the six elements, 10 operations on each of 512 addresses
+   * - slice: the six elements, 10 operations on each of 512 addresses
      - 5,120
-   * - exit: the last compare, then ``A_BIST_EN`` falls under the same rule
+   * - slice: exit, the last compare, then ``A_BIST_EN`` falls under the same rule
      - 3
-   * - results: the slice's output register, the top's status register and ``BIST_RESULT``
-     - 3
+   * - slice: its output register, then the top's status register, which samples ``bist_done``
+     - 2
+   * - result: ``BIST_RESULT``
+     - 1
    * - total
      - 5,132
 
-While a report runs, the pipelines must first drain for up to 12 cycles and a running flush is stopped after the rows already read, which adds to the time.
+The rows marked slice make up the slice's own run time, which the interface manual, section Ports of vcu_slice, gives under ``bist_done``.
+
+While a report runs, the pipelines must first drain for up to 12 cycles and a running flush is stopped after the rows already granted, which adds to the time.
 A start from APB also passes the bridge's handshake, and a start from JTAG passes a two-flop synchronizer into ``clk``, whose ``done`` returns through another into ``jtag_tck``.
 
 The simulator measured the same figures on the RTL.

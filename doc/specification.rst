@@ -125,7 +125,9 @@ A completed report advances the pilots and counts in ``REPORTS``; with ``auto_fl
 
 A report can be abandoned by the ``abort`` command or by a BIST run.
 From then on, each stream that has not delivered ``last`` has its words accepted and discarded up to and including its ``last``, and each stream that has delivered it stays held.
+Whether a word is applied or discarded is decided in the cycle of its acceptance, so a word accepted before ``STATUS.abandoning`` rises, in the cycle after the request, is applied.
 When all four have delivered ``last`` the abandoned report ends, counts in ``ABANDONED``, leaves the pilots unchanged and starts no flush.
+A report whose end falls while a clear, BIST run or row access is in progress ends once that operation has finished.
 The DSP therefore always completes a report, and no stream can start the next report while another is still in the old one.
 After ``rst_n`` no report is active.
 
@@ -143,13 +145,16 @@ A low ``m_axis_tready`` therefore stops the grants and never drops a beat.
 With ``m_axis_tready`` held at 1 the flush sends one beat every cycle, 4,096 beats in all, with no gap between slices.
 
 A clear or a row access that is commanded during a flush waits until the flush has sent its last row.
-BIST stops the flush after the rows already read, whose beats are still sent, sets ``flush_abandoned`` and releases the streams.
+BIST stops the flush after the rows already granted, whose beats are still sent, and releases the streams.
+If rows remained it sets ``flush_abandoned``, and otherwise the flush counts in ``FLUSHES``.
 
 Quiesce
 -------
 
 A clear, a BIST run and a row access share one sequence.
-The streams and the flush grants are held off, the pipelines drain (a fixed 12 cycles after the last issued operation), the operation runs, and the streams are released.
+The streams and the flush grants are held off, the pipelines drain, the operation runs, and the streams are released.
+The hold stops only new handshakes, and a word already accepted leaves the input register at the next issue cycle.
+The drain lasts until 12 cycles have passed with no word accepted or leaving the input register and no operation issued.
 A clear issues one row clear to every slice every two cycles, 1,024 cycles for 512 rows.
 A row access issues one operation to the addressed slice.
 
@@ -312,12 +317,15 @@ Every crossing uses a two-flop ``vcu_sync`` or a handshake qualified by one:
      - synchronizer
    * - ``clk``
      - ``jtag_tck``
-     - BIST done and busy
-     - synchronizer; fail bits read only while done is 1, when they are static
+     - BIST done and busy, and the fail bits
+     - synchronizer for done and busy; the fail bits come from a copy on ``clk`` that is loaded only in the edge that sets done, and Capture-DR takes them only while the synchronized done is 1
    * - ``jtag_tck``
      - ``clk``
      - ``test_mode``
      - static during operation and test
+
+The copy of the fail bits is cleared neither by a start nor by ``rst_n``.
+Done rises in the edge that loads the copy and takes two ``jtag_tck`` edges through the synchronizer, so the copy has settled whenever the synchronized done reads 1.
 
 Resets
 ------
@@ -326,6 +334,8 @@ Each clock domain has its own reset, asserted asynchronously and released throug
 Each slice synchronizes ``rst_n`` itself.
 The core half of the APB bridge is cleared by ``rst_n`` and also, synchronously, by ``apb_presetn`` passed through a two-flop ``vcu_sync`` onto ``clk``.
 Both edges of that clear are thus synchronous to ``clk``, so an APB reset never ends a register write part-way through a cycle.
+The APB half's acknowledge synchronizer (two flops on ``apb_pclk``) is reset by ``apb_presetn`` and also by ``rst_n``, through a ``vcu_reset_sync`` of its own on the APB clock, which asserts asynchronously and releases after two ``apb_pclk`` edges.
+``apb_pready`` therefore stays 0 while ``rst_n`` is low and until the core half has executed the transfer after the release.
 The bridge's address and data holding registers have no reset.
 
 An asynchronous assertion of ``rst_n`` can fall inside an SRAM's setup window during a write, so every row is invalid after ``rst_n``.

@@ -100,7 +100,7 @@ reason = "in scan the core reset bypasses every synchronizer but the tap's and i
 [[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
-reason = "the apb reset is asserted asynchronously and released through synchronizers on apb_pclk and clk"
+reason = "the apb reset is asserted asynchronously and released through synchronizers on apb_pclk and clk, and, with rst_n, through the acknowledge's own reset synchronizer on apb_pclk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,8 +119,8 @@ reason = "held by the core half while the acknowledge is up, and seen at the apb
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_ctrl.result_fail*"]
-reason = "static while bist done is 1, and captured by the tap only after done's synchronizer"
+from = ["u_bist_ctrl.tap_fail*"]
+reason = "the tap's copy of the fail bits changes only in the edge that sets bist done, and is captured only while done's synchronizer reads 1, two tck edges after that change"
 
 [[crossing]]
 scheme = "static"

@@ -119,6 +119,6 @@ if {!$scan_mode} {
 set_max_delay -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
 
-# acknowledge of the bist start, bist done and busy, and the fail bits, which are static while done is 1
+# acknowledge of the bist start, bist done and busy, and the tap's copy of the fail bits, which changes only with done
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks jtag_tck] 50.0
 set_false_path -hold -from [get_clocks clk] -to [get_clocks jtag_tck]
