@@ -81,6 +81,7 @@
       "+test=mbist",
       "+test=misroute",
       "+test=skew",
+      "+test=meet",
       "+test=mbist_fault +sram_fault=slice0.sram0:5:0:1,slice0.sram1:37:1:1,slice0.sram2:62:0:2,slice0.sram3:0:1:2,slice1.sram1:20:0:1,slice1.sram2:51:1:1,slice1.sram3:33:0:2,slice1.sram0:14:1:2,slice2.sram2:47:0:1,slice2.sram3:8:1:1,slice2.sram0:26:0:2,slice2.sram1:63:1:2,slice3.sram3:31:0:1,slice3.sram0:58:1:1,slice3.sram1:2:0:2,slice3.sram2:40:1:2"
     ],
     "seconds": 10

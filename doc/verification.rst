@@ -44,6 +44,7 @@ The generator describes each run as a program, applies the same steps to the mod
      - the expected rows of each flush, listed by address where they differ from zero coefficients with the default P on the diagonal
 
 The operations are register writes and reads with their expected data and ``apb_pslverr``, status polls, sending a segment of words in the foreground or background, waits for flushes, TAP instruction and data register shifts, resets of each domain, and settings of the stream gaps and ``m_axis_tready``.
+Run meet adds requests started at set times against ``clk``, and reads that carry one expected value for each order that the rules allow.
 The testbench reads the files with ``$readmemh``, so a run needs no other input than ``+test=NAME``.
 After a change to the model or the generator, ``python3 model/gen_cases.py`` rewrites every file.
 
@@ -53,7 +54,8 @@ Testbench
 The core clock period comes from ``+period_ns``; ``apb_pclk`` runs at 20 ns and ``jtag_tck`` at 50 ns, with start phases chosen so that no edges of the three clocks align.
 Inputs change a fifth of a period after the rising edge of their clock and outputs are sampled a fifth of a period before it.
 Nothing is judged before a reset has acted, so the testbench also serves for netlists started from random states.
-Each run has a watchdog and stops after ten failures.
+Each run has a watchdog and stops after ten failures, or after the number that ``+max_errors`` gives.
+A run that is split into sections (run meet) runs section N alone with ``+section=N``, since every section starts from a reset.
 A run passes when its last line is ``BENCH PASS``.
 
 Besides the checks that each program makes, these hold in every run:
@@ -87,7 +89,7 @@ The sign-off configurations of both levels name the file, with the kit's core, a
 Runs
 ----
 
-The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazards``, ``+test=bands``, ``+test=resets``, ``+test=apb``, ``+test=jtag``, ``+test=mbist``, ``+test=misroute``, ``+test=skew`` and ``+test=mbist_fault``, which also takes the ``+sram_fault`` list that ``SRAM_FAULTS`` in ``model/gen_cases.py`` gives.
+The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazards``, ``+test=bands``, ``+test=resets``, ``+test=apb``, ``+test=jtag``, ``+test=mbist``, ``+test=misroute``, ``+test=skew``, ``+test=meet`` and ``+test=mbist_fault``, which also takes the ``+sram_fault`` list that ``SRAM_FAULTS`` in ``model/gen_cases.py`` gives.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +127,9 @@ The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazar
    * - skew
      - Stream 0 about 150 cycles ahead of the others and running into the next report, held until the report and its auto-flush end. Without auto-flush, stream 3 running ahead with random gaps on every stream.
      - R7
+   * - meet
+     - Requests that meet, each swept over its timings with one trial a timing, in six sections. The testbench measures the order that a trial took and accepts it only if the rules allow it, with the model's exact result for every allowed order. Section 1: a clear, ``row_write`` and ``row_read`` while stream 0 keeps ``err_valid`` at 1 on one row, stepped one core cycle at a time, and ``BAND`` 3 rewritten right after a ``row_read``. Every word accepted before the streams' pause must be applied before the command, and a word must use the band entry in force when it was accepted. Sections 2 to 4: ``flush``, ``bist`` and ``abort`` against the first words of a report, each refused, first or after the words as the interface manual allows. Section 5: ``rst_n`` asserted 1 to 142 ns after the setup edge of a read of ``P_INIT`` and of a write to ``CTRL``, where ``apb_pready`` must stay 0 until ``rst_n`` rises. Section 6: the MBIST register read through the TAP right after a new start from the TAP (``jtag_tck`` at 50 and 306 ns), an APB ``bist`` command or ``rst_n``, after a run in test mode that fails on every SRAM, and the result kept through ``jtag_trst_n``. Each sweep prints a ``SWEEP`` line with its number of timings, its failures and the order seen at each timing.
+     -
    * - mbist_fault
      - Two BIST sessions on an idle block with stuck read data bits, the first started from the register file and the second from the TAP. In each session every slice has one SRAM with a bit stuck at 0, one with a bit stuck at 1 and two sound ones, and the second session swaps the faulty and the sound pairs. ``BIST_RESULT`` and the MBIST register must show exactly the faulty SRAMs, with ``pass`` at 0, and the fail bits of the first session must be gone after the second. A stuck-at-1 bit fails the first read of zeros, in the second March element, and a stuck-at-0 bit the first read of ones, in the third. Rows read after each session show the stuck-at-1 bits and are otherwise zero. The first session must take between 5,120 cycles, the March elements alone, and 5,300 cycles, from the start of the command's transfer to the status read that sees it end.
      -

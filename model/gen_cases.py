@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -985,8 +986,446 @@ def case_skew():
     return case
 
 
+# requests that meet: each trial steps one request against the other by one core cycle, the bench
+# measures which order the words and the command took, and the model gives every allowed order
+
+OP_SECTION = 0x19
+OP_ANCHOR = 0x1A
+OP_START_AT = 0x1B
+OP_APB_WAIT = 0x1C
+OP_SPLIT = 0x1D
+OP_WINDOW = 0x1E
+OP_OUTCOMES = 0x1F
+OP_EXPECT = 0x20
+OP_RD_OUTCOME = 0x21
+OP_SNAP = 0x22
+OP_SWEEP = 0x23
+OP_FLUSH_RACE = 0x24
+OP_RST_IN_APB = 0x25
+OP_TCK_PERIOD = 0x26
+OP_JTAG_RACE = 0x27
+OP_PICK_ERROR = 0x28
+
+FLAG_RELATIVE = 0x100
+FLAG_STORED = 0x200
+FLAG_FINISH = 0x100
+FLAG_WRITE = 0x100
+SWEEP_TRIAL = 0x100
+SWEEP_END = 0x200
+
+ALL_STREAMS = 0xF
+STREAM_WORDS = 16
+COMMAND_LEAD = 4
+
+# the first words against a command: two windows of the transfer's start against clk, each with the
+# streams stepped one core cycle at a time
+RACE_TIMINGS = [(window, cycles) for window in (0, 2) for cycles in range(2, 10)]
+
+RACE_START = 0
+RACE_APB = 1
+RACE_RESET = 2
+
+MEET_BANDS = [vm.band_word(0, 0, 160, 1), vm.band_word(4095, 0, 0, 0), vm.band_word(4095, 0, 0, 0),
+              vm.band_word(512, 0, 48, 1), vm.band_word(1000, 0, 0, 0)] + [vm.band_word(4095, 0, 0, 0)] * 3
+BAND3_NEW = vm.band_word(512, 1, 200, 1)
+ALL_BANDS = [vm.band_word(1024 * stream, 0, 96 + 40 * stream, 1) for stream in range(4)] + \
+    [vm.band_word(4095, 0, 0, 0)] * 4
+
+
+def fork(model):
+    other = copy.copy(model)
+    other.rows = [list(row) for row in model.rows]
+    other.bands = [dict(band) for band in model.bands]
+    for name in ("seeds", "pilots", "row_data", "dropped", "done"):
+        setattr(other, name, list(getattr(model, name)))
+    return other
+
+
+def every(count):
+    return (1 << count) - 1
+
+
+class MeetCase(Case):
+
+    def section(self, number):
+        self.op(OP_SECTION, number, len(self.model.flush_images))
+
+    def sweep(self, name):
+        text = name.encode().ljust(12, b"\0")
+        self.op(OP_SWEEP, *(int.from_bytes(text[4 * index:4 * index + 4], "little") for index in range(3)))
+
+    def trial(self, space=0):
+        self.op(OP_SWEEP, space, flags=SWEEP_TRIAL)
+
+    def sweep_end(self):
+        self.op(OP_SWEEP, flags=SWEEP_END)
+
+    def outcomes(self, space, bits):
+        self.op(OP_OUTCOMES, space, bits, bits >> 32)
+
+    def rd_outcome(self, addr, space, values, mask=vm.MASK32, relative=None, stored=False):
+        groups = {}
+        for outcome, value in values.items():
+            groups[value] = groups.get(value, 0) | 1 << outcome
+        for value, outcomes in sorted(groups.items(), key=lambda item: item[1]):
+            self.op(OP_EXPECT, outcomes, value, outcomes >> 32)
+        flags = (FLAG_RELATIVE | relative << 12 if relative is not None else 0) | (FLAG_STORED if stored else 0)
+        self.op(OP_RD_OUTCOME, addr, space, mask, flags)
+
+    def rd_row_outcome(self, slice_index, row, space, rows, slots=range(8)):
+        self.wr(vm.ROW_ADDR, slice_index << 9 | row)
+        self.wr_expect(vm.CMD, vm.ROW_READ, 0)
+        self.wait_status(vm.ROW_BUSY)
+        for slot in slots:
+            self.rd_outcome(vm.ROW_DATA + 4 * slot, space, {outcome: value[slot] for outcome, value in rows.items()})
+
+    def snap(self, addr, slot):
+        self.op(OP_SNAP, addr, slot)
+
+    def race(self, words, cycles, lead=0, window=0):
+        index = self.segment(words)
+        self.op(OP_ANCHOR, window)
+        self.op(OP_START_AT, index, cycles)
+        if lead:
+            self.op(OP_APB_WAIT, lead)
+
+    def nonzero_error(self):
+        return tuple(self.random.choice((-1, 1)) * self.random.randint(4, 120) for _ in range(2))
+
+
+def meet_commands(case):
+    """Clear, row_write and row_read against a stream that keeps err_valid at 1 on one row."""
+    case.section(1)
+    case.start(bands=MEET_BANDS, p_init=0x00020000)
+    others = [[vm.pack_word(1, 1, 1024 * stream + 37, 5, -5)] for stream in (1, 2, 3)]
+    trial = 0
+    for name, command in (("clear", vm.CLEAR), ("row_write", vm.ROW_WRITE), ("row_read", vm.ROW_READ)):
+        case.sweep("1a " + name)
+        for cycles in range(8):
+            group, victim = trial, trial % 8
+            row = group * 8 + victim
+            slot = (victim + 3) % 8
+            trial += 1
+            words = [case.word(0, group, victim, case.random.randrange(16), error=case.nonzero_error())
+                     for _ in range(STREAM_WORDS)]
+            words[-1] |= 1 << 31
+            case.wr(vm.ROW_ADDR, slot << 12 | row)
+            case.wr(vm.ROW_WDATA, case.random.getrandbits(32))
+
+            # the command after k words, for every k
+            before = fork(case.model)
+            seen = {}
+            final = {}
+            for count in range(STREAM_WORDS + 1):
+                model = fork(before)
+                model.run_streams([words[:count], [], [], []])
+                {vm.CLEAR: model.clear, vm.ROW_WRITE: model.row_write, vm.ROW_READ: model.row_read}[command]()
+                seen[count] = list(model.row_data)
+                model.run_streams([words[count:]] + others)
+                final[count] = list(model.rows[row])
+            case.model = model
+
+            case.outcomes(0, every(STREAM_WORDS + 1))
+            case.race([words] + others, cycles, COMMAND_LEAD)
+            case.wr_expect(vm.CMD, command, 0)
+            case.wait_quiet()
+            case.op(OP_SPLIT, 0, 1, STREAM_WORDS)
+            if command == vm.ROW_READ:
+                for index in range(8):
+                    case.rd_outcome(vm.ROW_DATA + 4 * index, 0, {count: data[index] for count, data in seen.items()})
+            case.wait_sent()
+            case.rd_row_outcome(0, row, 0, final)
+            case.trial()
+        case.sweep_end()
+
+    # BAND 3 rewritten right after a row_read: words before the read's pause use the old entry
+    case.sweep("1a band")
+    for cycles in range(8):
+        group, victim = 32 + cycles, (cycles + 5) % 8
+        row = group * 8 + victim
+        case.wr(vm.BAND + 12, MEET_BANDS[3])
+        words = [case.word(0, group, victim, case.random.randrange(16), error=case.nonzero_error())
+                 for _ in range(STREAM_WORDS)]
+        words[-1] |= 1 << 31
+        case.wr(vm.ROW_ADDR, row)
+        before = fork(case.model)
+        seen = {}
+        final = {}
+        for count in range(STREAM_WORDS + 1):
+            model = fork(before)
+            model.run_streams([words[:count], [], [], []])
+            model.row_read()
+            seen[count] = list(model.row_data)
+            model.apb_write(vm.BAND + 12, BAND3_NEW)
+            model.run_streams([words[count:]] + others)
+            final[count] = list(model.rows[row])
+        case.model = model
+
+        case.outcomes(0, every(STREAM_WORDS + 1))
+        case.outcomes(1, every(STREAM_WORDS + 1))
+        case.race([words] + others, cycles, COMMAND_LEAD)
+        case.wr_expect(vm.CMD, vm.ROW_READ, 0)
+        case.wr_expect(vm.BAND + 12, BAND3_NEW, 0)
+        case.op(OP_WINDOW, 1, 1)
+        case.wait_quiet()
+        case.op(OP_SPLIT, 0, 1, STREAM_WORDS)
+        for index in range(8):
+            case.rd_outcome(vm.ROW_DATA + 4 * index, 0, {count: data[index] for count, data in seen.items()})
+        case.wait_sent()
+        case.rd_row_outcome(0, row, 1, final)
+        case.trial(1)
+    case.sweep_end()
+
+
+def meet_flush(case):
+    """Flush against the first words of a report: refused, or the words wait for its end."""
+    case.section(2)
+    case.start(bands=ALL_BANDS)
+    case.sweep("1b flush")
+    for window, cycles in RACE_TIMINGS:
+        words = case.report(40, groups=range(4))
+        case.model.flush()
+        case.model.run_streams(words)
+        case.snap(vm.FLUSHES, 0)
+        case.outcomes(0, 0b11)
+        case.race(words, cycles, window=window)
+        case.op(OP_WR, vm.CMD, vm.FLUSH, flags=FLAG_ANY_ERROR)
+        case.op(OP_PICK_ERROR, 0)
+        case.rd_outcome(vm.STATUS, 0, {0: vm.REPORT_ACTIVE, 1: vm.FLUSH_BUSY}, mask=vm.REPORT_ACTIVE | vm.FLUSH_BUSY)
+        case.op(OP_FLUSH_RACE)
+        case.op(OP_WAIT)
+        case.wait_status(vm.REPORT_ACTIVE | vm.ABANDONING | vm.FLUSH_BUSY)
+        case.rd_outcome(vm.FLUSHES, 0, {0: 0, 1: 1}, relative=0)
+        case.trial()
+    case.sweep_end()
+    case.command(vm.FLUSH)
+    case.flushes()
+
+
+def meet_bist(case):
+    """BIST against the first words of a report: abandoned, or no word until the run ends."""
+    case.section(3)
+    case.start(bands=ALL_BANDS)
+    case.sweep("1c bist")
+    for window, cycles in RACE_TIMINGS:
+        case.command(vm.PILOT_LOAD)
+        words = case.report(20)
+        before = fork(case.model)
+        late = fork(before)
+        late.bist()
+        late.run_streams(words)
+        early = fork(before)
+        early.run_streams([stream[:1] for stream in words])
+        early.bist()
+        early.run_streams([stream[1:] for stream in words])
+        ends = {0: late, 1: early}
+        case.model = late
+
+        case.snap(vm.REPORTS, 0)
+        case.snap(vm.ABANDONED, 1)
+        case.outcomes(0, 0b11)
+        case.race(words, cycles, window=window)
+        case.wr_expect(vm.CMD, vm.BIST, 0)
+        case.op(OP_SPLIT, 0, ALL_STREAMS, 1)
+        case.rd_outcome(vm.STATUS, 0, {0: vm.BIST_BUSY | vm.ROWS_VALID,
+                                       1: vm.REPORT_ACTIVE | vm.BIST_BUSY | vm.ROWS_VALID | vm.ABANDONING})
+        case.wait_status(vm.BIST_BUSY)
+        case.op(OP_WAIT)
+        case.wait_status(vm.REPORT_ACTIVE | vm.ABANDONING)
+        case.rd_outcome(vm.REPORTS, 0, {0: 1, 1: 0}, relative=0)
+        case.rd_outcome(vm.ABANDONED, 0, {0: 0, 1: 1}, relative=1)
+        case.rd_expect(vm.BIST_RESULT, 0x30000)
+        for line in range(8):
+            case.rd_outcome(vm.PILOT + 4 * line, 0, {outcome: model.pilots[line] for outcome, model in ends.items()})
+        for stream in (0, 3):
+            fields = vm.unpack_word(words[stream][0])
+            row = (fields["tone"] >> 4 & 63) * 8 + fields["line"]
+            case.rd_row_outcome(stream, row, 0,
+                                {outcome: model.rows[stream * vm.ROWS + row] for outcome, model in ends.items()})
+        case.trial()
+    case.sweep_end()
+
+
+def meet_abort(case):
+    """Abort against the start of a 12-word report, each word on its own row."""
+    case.section(4)
+    case.start(bands=ALL_BANDS)
+    length = 12
+    case.sweep("1d abort")
+    timings = [(window, cycles) for window in range(5) for cycles in range(4, 10)]
+    for trial, (window, cycles) in enumerate(timings):
+        case.command(vm.PILOT_LOAD)
+        rows = [length * trial + index for index in range(length)]
+        words = []
+        for stream in range(4):
+            stream_words = [case.word(stream, row >> 3, row & 7, case.random.randrange(16), error=case.nonzero_error())
+                            for row in rows]
+            stream_words[-1] |= 1 << 31
+            words.append(stream_words)
+
+        # outcome 0 completes the report; outcome m abandons it after m words on each stream
+        before = fork(case.model)
+        ends = {}
+        complete = fork(before)
+        complete.run_streams(words)
+        ends[0] = complete
+        for count in range(1, length):
+            model = fork(before)
+            model.run_streams([stream[:count] for stream in words])
+            model.abort()
+            model.run_streams([stream[count:] for stream in words])
+            ends[count] = model
+        model = fork(complete)
+        model.pilots = list(before.pilots)
+        model.reports = before.reports
+        model.abandoned = (before.abandoned + 1) & vm.MASK32
+        ends[length] = model
+        case.model = complete
+
+        case.snap(vm.REPORTS, 0)
+        case.snap(vm.ABANDONED, 1)
+        case.outcomes(0, every(length + 1))
+        case.race(words, cycles, window=window)
+        case.wr_expect(vm.CMD, vm.ABORT, 0)
+        case.op(OP_WINDOW, 0, ALL_STREAMS, flags=FLAG_FINISH)
+        case.op(OP_WAIT)
+        case.wait_status(vm.REPORT_ACTIVE | vm.ABANDONING)
+        case.rd_outcome(vm.REPORTS, 0, {outcome: model.reports - before.reports for outcome, model in ends.items()},
+                        relative=0)
+        case.rd_outcome(vm.ABANDONED, 0,
+                        {outcome: model.abandoned - before.abandoned for outcome, model in ends.items()}, relative=1)
+        for line in range(8):
+            case.rd_outcome(vm.PILOT + 4 * line, 0, {outcome: model.pilots[line] for outcome, model in ends.items()})
+        for stream in range(4):
+            for row in rows:
+                victim = row & 7
+                index = stream * vm.ROWS + row
+                case.rd_row_outcome(stream, row, 0, {outcome: model.rows[index] for outcome, model in ends.items()},
+                                    slots=(victim, (victim + 1) % 8))
+        case.trial()
+    case.sweep_end()
+
+
+def meet_reset(case):
+    """rst_n asserted 1 to 142 ns after the setup edge of a read of P_INIT and of a write to CTRL."""
+    case.section(5)
+    case.op(OP_RESET)
+    case.model.reset_core()
+    offsets = range(1, 143, 3)
+    case.sweep("2 read")
+    for offset in offsets:
+        case.wr(vm.P_INIT, 0x12345678)
+        case.outcomes(0, 0b11)
+        case.op(OP_RST_IN_APB, 1000 * offset, vm.P_INIT, 0)
+        case.model.reset_core()
+        case.rd_outcome(vm.P_INIT, 0, {0: 0x12345678, 1: 0x00010000}, stored=True)
+        case.rd(vm.P_INIT)
+        case.trial()
+    case.sweep_end()
+    case.sweep("2 write")
+    for offset in offsets:
+        case.outcomes(0, 0b11)
+        case.op(OP_RST_IN_APB, 1000 * offset, vm.CTRL, 1, flags=FLAG_WRITE)
+        case.model.reset_core()
+        case.rd_outcome(vm.CTRL, 0, {0: 0, 1: 1})
+        case.wr(vm.CTRL, 0)
+        case.trial()
+    case.sweep_end()
+
+
+MBIST_RUN_CYCLES = 5400
+TEST_MODE_FAIL = 0xFFFF
+
+
+def failing_run(case, held):
+    """A run in test mode, where every SRAM reads zero and fails; test_mode is cleared after it."""
+    case.jir(IR_SCAN)
+    case.jdr(1, 1, 0)
+    case.jir(IR_MBIST)
+    case.jdr(18, 0, held)
+    case.jdr(18, 1, held)
+    case.idle(MBIST_RUN_CYCLES)
+    case.jdr(18, 0, 1 | TEST_MODE_FAIL << 2)
+    case.jir(IR_SCAN)
+    case.jdr(1, 0, 1)
+    case.op(OP_RST_APB, vm.ID, 0, flags=FLAG_INTERRUPT_READ)
+    case.jir(IR_MBIST)
+    return 1 | TEST_MODE_FAIL << 2
+
+
+def meet_mbist(case):
+    """MBIST read through the TAP right after a new start, an APB bist command or rst_n."""
+    case.section(6)
+    case.op(OP_RESET)
+    case.model.reset_core()
+    held = 0
+
+    case.sweep("3 tap start")
+    for period in (50, 306):
+        held = failing_run(case, held)
+        case.outcomes(0, 0b1111)
+        case.op(OP_TCK_PERIOD, 1000 * period)
+        case.op(OP_JTAG_RACE, 0, RACE_START, TEST_MODE_FAIL)
+        case.op(OP_TCK_PERIOD, 50000)
+        case.idle(MBIST_RUN_CYCLES)
+        held = 1
+        case.jdr(18, 0, held)
+        case.rd_expect(vm.BIST_RESULT, 0x30000)
+        case.trial()
+    case.sweep_end()
+
+    case.sweep("3 apb bist")
+    for before in range(60, 260, 20):
+        held = failing_run(case, held)
+        case.outcomes(0, 0b1111)
+        case.op(OP_JTAG_RACE, 1000 * before, RACE_APB, TEST_MODE_FAIL)
+        case.wait_status(vm.BIST_BUSY)
+        held = 1
+        case.jdr(18, 0, held)
+        case.rd_expect(vm.BIST_RESULT, 0x30000)
+        case.trial()
+    case.sweep_end()
+
+    case.sweep("3 rst_n")
+    for before in range(5, 160, 15):
+        held = failing_run(case, held)
+        case.outcomes(0, 0b1111)
+        case.op(OP_JTAG_RACE, 1000 * before, RACE_RESET, TEST_MODE_FAIL)
+        case.idle(20)
+        held = 0
+        case.jdr(18, 0, held)
+        case.rd_expect(vm.BIST_RESULT, 0)
+        case.trial()
+    case.sweep_end()
+
+    # a TAP reset keeps a finished run's result and a started run
+    held = failing_run(case, held)
+    case.op(OP_RST_JTAG, 2)
+    case.jir(IR_MBIST)
+    case.jdr(18, 0, held)
+    case.jdr(18, 1, held)
+    case.idle(200)
+    case.op(OP_RST_JTAG, 2)
+    case.rd_expect(vm.STATUS, vm.BIST_BUSY, vm.BIST_BUSY)
+    case.wait_status(vm.BIST_BUSY)
+    case.rd_expect(vm.BIST_RESULT, 0x30000)
+    case.jir(IR_MBIST)
+    case.jdr(18, 0, 1)
+
+
+def case_meet():
+    case = MeetCase("meet", 800000, 12)
+    meet_commands(case)
+    meet_flush(case)
+    meet_bist(case)
+    meet_abort(case)
+    meet_reset(case)
+    meet_mbist(case)
+    return case
+
+
 CASES = [case_workload, case_stalls, case_hazards, case_bands, case_resets, case_apb, case_jtag,
-         case_mbist, case_misroute, case_skew, case_mbist_fault]
+         case_mbist, case_misroute, case_skew, case_mbist_fault, case_meet]
 
 
 def main():

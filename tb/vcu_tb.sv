@@ -2,17 +2,15 @@
 
 module vcu_tb;
 
-  localparam int MAX_OPS = 4096;
+  localparam int MAX_OPS = 32768;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_SEGMENTS = 512;
-  localparam int MAX_IMAGES = 8;
+  localparam int MAX_IMAGES = 24;
   localparam int MAX_META = 3 + 4 * MAX_SEGMENTS + MAX_IMAGES;
   localparam int IMAGE_ROWS = 2048;
   localparam int IMAGE_BEATS = 4096;
-  localparam int MAX_ERRORS = 10;
 
   localparam real APB_PERIOD = 20.0;
-  localparam real TCK_PERIOD = 50.0;
 
   // opcodes and flags, as written by the case generator
   localparam logic [7:0] OP_END = 8'h00;
@@ -39,6 +37,22 @@ module vcu_tb;
   localparam logic [7:0] OP_MARK = 8'h16;
   localparam logic [7:0] OP_ELAPSED = 8'h17;
   localparam logic [7:0] OP_JTAG_TMS = 8'h18;
+  localparam logic [7:0] OP_SECTION = 8'h19;
+  localparam logic [7:0] OP_ANCHOR = 8'h1A;
+  localparam logic [7:0] OP_START_AT = 8'h1B;
+  localparam logic [7:0] OP_APB_WAIT = 8'h1C;
+  localparam logic [7:0] OP_SPLIT = 8'h1D;
+  localparam logic [7:0] OP_WINDOW = 8'h1E;
+  localparam logic [7:0] OP_OUTCOMES = 8'h1F;
+  localparam logic [7:0] OP_EXPECT = 8'h20;
+  localparam logic [7:0] OP_RD_OUTCOME = 8'h21;
+  localparam logic [7:0] OP_SNAP = 8'h22;
+  localparam logic [7:0] OP_SWEEP = 8'h23;
+  localparam logic [7:0] OP_FLUSH_RACE = 8'h24;
+  localparam logic [7:0] OP_RST_IN_APB = 8'h25;
+  localparam logic [7:0] OP_TCK_PERIOD = 8'h26;
+  localparam logic [7:0] OP_JTAG_RACE = 8'h27;
+  localparam logic [7:0] OP_PICK_ERROR = 8'h28;
 
   typedef enum logic [3:0] {
     TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
@@ -120,13 +134,45 @@ module vcu_tb;
   longint      watchdog_cycles;
 
   int          errors;
+  int          max_errors;
   real         core_period;
+  real         tck_period;
   longint      cycle;
+
+  // sweeps of two requests that meet, one timing a trial
+  localparam int TRACK_WORDS = 256;
+  localparam int PAUSE_CYCLES = 8;
+  localparam int SPACES = 2;
+  localparam int OUTCOMES = 64;
+
+  longint      accept_cycle [4][TRACK_WORDS];
+  realtime     accept_time [4][TRACK_WORDS];
+  int          track_count [4];
+  int          track_total [4];
+  longint      track_start_cycle;
+  logic [63:0] outcome_set [SPACES];
+  logic [63:0] outcome_given;
+  logic [31:0] outcome_value [OUTCOMES];
+  logic [31:0] snapshot [16];
+  realtime     transfer_begin;
+  realtime     transfer_end;
+  logic        last_error;
+  logic [31:0] stored_data;
+  string       sweep_name;
+  bit          sweep_open;
+  int          sweep_trials;
+  int          sweep_errors;
+  int          sweep_trial_errors;
+  string       sweep_outcomes;
+  int          section_only;
+  bit          section_skip;
 
   function automatic void fail(string message);
     errors++;
+    if (sweep_open)
+      message = $sformatf("%s, timing %0d: %s", sweep_name, sweep_trials + 1, message);
     $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL stopped after %0d errors", errors);
       $finish;
     end
@@ -158,13 +204,14 @@ module vcu_tb;
   end
 
   initial begin
+    tck_period = 50.0;
     jtag_tck = 1'b0;
     #11.29;
     forever begin
       jtag_tck = 1'b1;
-      #(TCK_PERIOD / 2.0);
+      #(tck_period / 2.0);
       jtag_tck = 1'b0;
-      #(TCK_PERIOD / 2.0);
+      #(tck_period / 2.0);
     end
   end
 
@@ -243,6 +290,11 @@ module vcu_tb;
         if (in_flush())
           fail($sformatf("stream %0d accepted a word during a flush (beat %0d)", stream, beat_index));
         stream_last_cycle[stream] = edge_cycle;
+        if (track_count[stream] < TRACK_WORDS) begin
+          accept_cycle[stream][track_count[stream]] = edge_cycle;
+          accept_time[stream][track_count[stream]] = edge_time;
+        end
+        track_count[stream]++;
         words_taken++;
         if (!segment_seen) begin
           segment_seen = 1'b1;
@@ -368,7 +420,10 @@ module vcu_tb;
       stream_gap[stream] = 0;
       stream_delay[stream] = stream == 0 ? 0 : start_delay;
       stream_busy[stream] = segment_count[segment][stream] > 0;
+      track_count[stream] = 0;
+      track_total[stream] = segment_count[segment][stream];
     end
+    track_start_cycle = cycle;
     segment_seen = 1'b0;
   endtask
 
@@ -407,6 +462,7 @@ module vcu_tb;
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = data;
+    transfer_begin = $realtime;
     @(posedge apb_pclk);
     #2.0;
     apb_penable = 1'b1;
@@ -429,6 +485,7 @@ module vcu_tb;
       error = apb_pslverr;
       quiet = quiet && rst_n === 1'b1;
       @(posedge apb_pclk);
+      transfer_end = $realtime;
       #2.0;
       if (!done) begin
         waits++;
@@ -523,7 +580,7 @@ module vcu_tb;
     jtag_tms = tms;
     jtag_tdi = tdi;
     @(negedge jtag_tck);
-    #(TCK_PERIOD / 2.0 - 5.0);
+    #(tck_period / 2.0 - 5.0);
     tdo = jtag_tdo;
     if (jtag_judge && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && jtag_tdo !== 1'b0)
       fail($sformatf("jtag_tdo %b outside the shift states", jtag_tdo));
@@ -706,7 +763,7 @@ module vcu_tb;
     jtag_trst_n = 1'b0;
     repeat (length) begin
       @(negedge jtag_tck);
-      #(TCK_PERIOD / 2.0 - 5.0);
+      #(tck_period / 2.0 - 5.0);
       if (jtag_tdo !== 1'b0)
         fail("jtag_tdo set while jtag_trst_n is low");
     end
@@ -736,6 +793,7 @@ module vcu_tb;
   task automatic register_write(logic [11:0] addr, logic [31:0] data, logic [7:0] flags);
     logic error;
     apb_write(addr, data, error);
+    last_error = error;
     if (!flags[1] && error !== flags[0])
       fail($sformatf("write of %h to %h: pslverr %b, expected %b", data, addr, error, flags[0]));
   endtask
@@ -805,6 +863,361 @@ module vcu_tb;
     beat_index = 0;
   endtask
 
+  // orders allowed by the rules, one bit an outcome, narrowed by what the bench measures and reads
+  task automatic narrow(int space, logic [63:0] allowed, string cause);
+    if ((outcome_set[space] & allowed) == 0)
+      fail($sformatf("%s allows outcomes %h, none of the %h still open", cause, allowed, outcome_set[space]));
+    else
+      outcome_set[space] &= allowed;
+  endtask
+
+  function automatic logic [63:0] outcome_range(int low, int high);
+    logic [63:0] bits;
+    bits = '0;
+    for (int index = low; index <= high && index < OUTCOMES; index++)
+      bits[index] = 1'b1;
+    return bits;
+  endfunction
+
+  // words a stream had accepted before its first pause of more than PAUSE_CYCLES, the start included
+  function automatic int words_before_pause(int stream);
+    longint previous;
+    previous = track_start_cycle;
+    for (int index = 0; index < track_count[stream] && index < TRACK_WORDS; index++) begin
+      if (accept_cycle[stream][index] - previous > PAUSE_CYCLES)
+        return index;
+      previous = accept_cycle[stream][index];
+    end
+    return track_count[stream];
+  endfunction
+
+  task automatic pick_split(int space, logic [3:0] streams, int most);
+    int count;
+    count = 0;
+    for (int stream = 0; stream < 4; stream++)
+      if (streams[stream] && words_before_pause(stream) > count)
+        count = words_before_pause(stream);
+    if (count > most)
+      count = most;
+    narrow(space, 64'(1) << count, $sformatf("the pause after %0d words", count));
+  endtask
+
+  // words accepted before the last transfer began must precede its effect, words after it ended follow it;
+  // with finish set, the effect may also come after the whole segment
+  task automatic pick_window(int space, logic [3:0] streams, bit finish);
+    int          low;
+    int          high;
+    int          first_low;
+    int          first_high;
+    bit          first;
+    logic [63:0] allowed;
+    first = 1'b1;
+    allowed = '0;
+    for (int stream = 0; stream < 4; stream++) begin
+      if (!streams[stream])
+        continue;
+      low = 0;
+      high = 0;
+      for (int index = 0; index < track_count[stream] && index < TRACK_WORDS; index++) begin
+        if (accept_time[stream][index] < transfer_begin)
+          low++;
+        if (accept_time[stream][index] < transfer_end)
+          high++;
+      end
+      if (first) begin
+        first_low = low;
+        first_high = high;
+        allowed = outcome_range(low, high);
+        if (finish && high == track_total[stream])
+          allowed[0] = 1'b1;
+        first = 1'b0;
+      end else if (low != first_low || high != first_high) begin
+        fail($sformatf("streams out of step around the transfer: stream %0d took %0d to %0d words, stream 0 %0d to %0d",
+                       stream, low, high, first_low, first_high));
+      end
+    end
+    narrow(space, allowed, $sformatf("the transfer between words %0d and %0d", first_low, first_high));
+  endtask
+
+  task automatic read_outcome(logic [11:0] addr, int space, logic [31:0] mask, logic [7:0] flags);
+    logic [31:0] data;
+    logic        error;
+    logic [63:0] allowed;
+    logic [63:0] missing;
+    string       expected;
+    if (flags[1]) begin
+      data = stored_data;
+      error = 1'b0;
+    end else begin
+      apb_read(addr, data, error);
+    end
+    if (error !== 1'b0) begin
+      fail($sformatf("read of %h: pslverr %b", addr, error));
+      outcome_given = '0;
+      return;
+    end
+    if (flags[0])
+      data -= snapshot[flags[7:4]];
+    missing = outcome_set[space] & ~outcome_given;
+    if (missing != 0)
+      fail($sformatf("no expected value of %h for outcomes %h", addr, missing));
+    allowed = '0;
+    expected = "";
+    for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+      if (!outcome_set[space][outcome] || !outcome_given[outcome])
+        continue;
+      if (((data ^ outcome_value[outcome]) & mask) == 0)
+        allowed[outcome] = 1'b1;
+      if (expected.len() < 120)
+        expected = {expected, $sformatf(" %0d:%h", outcome, outcome_value[outcome] & mask)};
+    end
+    outcome_given = '0;
+    if (allowed == 0 && flags[1])
+      fail($sformatf("transfer of %h gave %h (mask %h), expected for the orders left%s", addr, data & mask, mask,
+                     expected));
+    else if (allowed == 0)
+      fail($sformatf("read of %h gave %h (mask %h), expected for the orders left%s", addr, data & mask, mask,
+                     expected));
+    else
+      outcome_set[space] = allowed;
+  endtask
+
+  task automatic snap(logic [11:0] addr, int slot);
+    logic error;
+    apb_read(addr, snapshot[slot], error);
+    if (error !== 1'b0)
+      fail($sformatf("read of %h: pslverr %b", addr, error));
+  endtask
+
+  function automatic string outcome_text(logic [63:0] set);
+    string text;
+    if (set == 0)
+      return "none";
+    text = "";
+    for (int outcome = 0; outcome < OUTCOMES; outcome++)
+      if (set[outcome])
+        text = text.len() == 0 ? $sformatf("%0d", outcome) : $sformatf("%s|%0d", text, outcome);
+    return text;
+  endfunction
+
+  task automatic sweep(logic [7:0] flags, logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    string name;
+    case (flags[1:0])
+      2'd0: begin
+        name = "";
+        for (int index = 0; index < 12; index++) begin
+          byte character;
+          character = index < 4 ? a[8*index +: 8] : index < 8 ? b[8*(index-4) +: 8] : c[8*(index-8) +: 8];
+          if (character != 0)
+            name = {name, string'(character)};
+        end
+        sweep_name = name;
+        sweep_open = 1'b1;
+        sweep_trials = 0;
+        sweep_errors = errors;
+        sweep_trial_errors = errors;
+        sweep_outcomes = "";
+      end
+      2'd1: begin
+        sweep_outcomes = {sweep_outcomes, " ", outcome_text(outcome_set[a])};
+        if (errors > sweep_trial_errors)
+          sweep_outcomes = {sweep_outcomes, "!"};
+        sweep_trial_errors = errors;
+        sweep_trials++;
+      end
+      default: begin
+        sweep_open = 1'b0;
+        $display("SWEEP %s: %0d timings, %0d failures, outcomes%s", sweep_name, sweep_trials, errors - sweep_errors,
+                 sweep_outcomes);
+      end
+    endcase
+  endtask
+
+  // a segment started some core cycles after the anchor, beside the program
+  bit      race_pending = 1'b0;
+
+  task automatic start_at(int segment, int cycles);
+    fork
+      begin
+        repeat (cycles) @(posedge clk);
+        start_segment(segment);
+      end
+    join_none
+  endtask
+
+  // Five apb_pclk edges in a row fall 3.33 ns apart within two core cycles, so taking the edge in
+  // window w of the even cycle's two fixes the transfer's start against clk and the core's phase, and
+  // windows 0 to 4 step it through both cycles; the bench's cycle count stands in for the core's phase.
+  realtime even_edge_time;
+  bit      even_cycle;
+
+  always @(posedge clk) begin
+    even_cycle = !even_cycle;
+    if (even_cycle)
+      even_edge_time = $realtime;
+  end
+
+  task automatic anchor(int window);
+    realtime width;
+    realtime phase;
+    width = 2.0 * core_period / 5.0;
+    do begin
+      @(posedge apb_pclk);
+      phase = $realtime - even_edge_time;
+    end while (phase < window * width || phase >= (window + 1) * width);
+    #2.0;
+    apb_point = $realtime;
+  endtask
+
+  task automatic apb_wait(int count);
+    repeat (count) @(posedge apb_pclk);
+    #2.0;
+    apb_point = $realtime;
+  endtask
+
+  // a flush against the first words of a report: refused, or no word until its last beat
+  task automatic flush_race();
+    int target;
+    if (!last_error) begin
+      target = images_done + 1;
+      wait_images(target);
+      for (int stream = 0; stream < 4; stream++)
+        if (track_count[stream] > 0 && accept_cycle[stream][0] <= image_end_cycle)
+          fail($sformatf("stream %0d had a word accepted in cycle %0d, before the flush that it did not refuse ended in %0d",
+                         stream, accept_cycle[stream][0], image_end_cycle));
+    end else begin
+      bit early;
+      early = 1'b0;
+      for (int stream = 0; stream < 4; stream++)
+        if (track_count[stream] > 0 && accept_time[stream][0] < transfer_end)
+          early = 1'b1;
+      if (!early)
+        fail("flush refused with no word accepted before its transfer ended");
+      image_index++;
+      images_done++;
+    end
+  endtask
+
+  // rst_n asserted a set time after the setup edge of a transfer, held for 400 ns; pready is strobed
+  // just before each edge so that the strobe and the edge see the same rst_n
+  localparam real CORE_RESET_NS = 400.0;
+
+  task automatic reset_in_transfer(real offset, bit write, logic [11:0] addr, logic [31:0] data, int space);
+    realtime setup_edge;
+    realtime fall_time;
+    realtime strobe;
+    bit      done;
+    int      waits;
+    logic [31:0] read_data;
+    logic        error;
+    apb_align();
+    setup_edge = $realtime - 2.0 + APB_PERIOD;
+    fall_time = setup_edge + offset;
+    race_pending = 1'b1;
+    fork
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+        race_pending = 1'b0;
+      end
+    join_none
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    @(posedge apb_pclk);
+    #2.0;
+    apb_penable = 1'b1;
+    done = 1'b0;
+    waits = 0;
+    while (!done) begin
+      #(APB_PERIOD - 2.5);
+      strobe = $realtime;
+      done = apb_pready === 1'b1;
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      if (done && rst_n !== 1'b1)
+        fail($sformatf("apb_pready set while rst_n is low, rst_n asserted %0.1f ns after the setup edge", offset));
+      #0.5;
+      #2.0;
+      waits++;
+      if (waits > 200) begin
+        fail("APB transfer never completes after rst_n");
+        break;
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_point = $realtime;
+    if (error !== 1'b0)
+      fail($sformatf("transfer to %h through rst_n ended with pslverr", addr));
+    stored_data = read_data;
+    narrow(space, 64'(1) << (strobe > fall_time), "the end of the transfer");
+    wait (!race_pending);
+    core_cycles(64);
+  endtask
+
+  // a TAP read of MBIST with a start, an APB bist command or rst_n shortly before its Capture-DR;
+  // done 1 must come with the fail bits that BIST_RESULT held
+  localparam real TAP_RESET_NS = 100.0;
+
+  task automatic jtag_race(real lead, int kind, logic [15:0] held_fail, int space);
+    logic [31:0] captured;
+    logic [31:0] first;
+    realtime     capture_edge;
+    int          extra;
+    jtag_align();
+    capture_edge = $realtime - 5.0 + 3.0 * tck_period;
+    race_pending = 1'b0;
+    extra = 0;
+    while (kind != 0 && (3.0 + extra) * tck_period - 5.0 < lead + 1.0)
+      extra++;
+    capture_edge += extra * tck_period;
+    if (kind == 0) begin
+      tck_move(1'b1);
+      tck_move(1'b0);
+      tck_move(1'b0);
+      jtag_shift(18, 32'h1, 0, first);
+      if (first[17:0] !== {held_fail, 2'b01})
+        fail($sformatf("MBIST before the start gave %h, expected %h", first[17:0], {held_fail, 2'b01}));
+      tck_move(1'b1);
+      tck_move(1'b1);
+    end else begin
+      race_pending = 1'b1;
+      fork
+        begin
+          logic error;
+          #(capture_edge - lead - $realtime);
+          if (kind == 1) begin
+            apb_write(12'h008, 32'h8, error);
+            if (error !== 1'b0)
+              fail("bist command refused");
+          end else begin
+            rst_n = 1'b0;
+            #(TAP_RESET_NS);
+            rst_n = 1'b1;
+          end
+          race_pending = 1'b0;
+        end
+      join_none
+      repeat (extra) tck_move(1'b0);
+      tck_move(1'b1);
+    end
+    tck_move(1'b0);
+    tck_move(1'b0);
+    jtag_shift(18, 32'h0, 0, captured);
+    tck_move(1'b1);
+    tck_move(1'b0);
+    if (captured[0] && captured[17:2] !== held_fail)
+      fail($sformatf("MBIST read %h: done with fail bits %h, while BIST_RESULT held %h", captured[17:0], captured[17:2],
+                     held_fail));
+    narrow(space, 64'(1) << {captured[0], captured[1]}, "the MBIST read");
+    wait (!race_pending);
+  endtask
+
   // the specified latency from handshake to row write splits the time between the two figures
   localparam int WRITE_LATENCY = 9;
 
@@ -814,6 +1227,70 @@ module vcu_tb;
     $display("FIGURE update_start_ns %0d", longint'(segment_first_time));
     $display("FIGURE update_end_ns %0d", longint'(segment_last_time));
   endtask
+
+  // the operations of the ordering sweeps run in two processes of their own, one that reads and
+  // judges and one that drives the requests that meet, which keeps each process small enough for
+  // the simulator's compiler
+  logic [127:0] meet_operation;
+  logic         judge_go = 1'b0;
+  logic         drive_go = 1'b0;
+  logic         meet_done = 1'b0;
+
+  always begin
+    logic [31:0] code;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    wait (judge_go);
+    judge_go = 1'b0;
+    {code, a, b, c} = meet_operation;
+    case (code[7:0])
+      OP_SPLIT:         pick_split(int'(a), b[3:0], int'(c));
+      OP_WINDOW:        pick_window(int'(a), b[3:0], code[8]);
+      OP_OUTCOMES:      outcome_set[a] = {c, b};
+      OP_EXPECT: begin
+        logic [63:0] chosen;
+        chosen = {c, a};
+        for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+          if (chosen[outcome]) begin
+            outcome_value[outcome] = b;
+            outcome_given[outcome] = 1'b1;
+          end
+        end
+      end
+      OP_RD_OUTCOME:    read_outcome(a[11:0], int'(b), c, code[15:8]);
+      OP_SNAP:          snap(a[11:0], int'(b));
+      OP_SWEEP:         sweep(code[15:8], a, b, c);
+      OP_PICK_ERROR:    narrow(int'(a), 64'(1) << !last_error, "the command's pslverr");
+      default: ;
+    endcase
+    meet_done = 1'b1;
+  end
+
+  always begin
+    logic [31:0] code;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    wait (drive_go);
+    drive_go = 1'b0;
+    {code, a, b, c} = meet_operation;
+    case (code[7:0])
+      OP_ANCHOR:        anchor(int'(a));
+      OP_START_AT:      start_at(int'(a), int'(b));
+      OP_APB_WAIT:      apb_wait(int'(a));
+      OP_FLUSH_RACE:    flush_race();
+      OP_RST_IN_APB:    reset_in_transfer(real'(a) / 1000.0, code[8], b[11:0], c, 0);
+      OP_TCK_PERIOD: begin
+        jtag_align();
+        tck_period = real'(a) / 1000.0;
+        jtag_point = -1.0;
+      end
+      OP_JTAG_RACE:     jtag_race(real'(a) / 1000.0, int'(b[1:0]), c[15:0], 0);
+      default: ;
+    endcase
+    meet_done = 1'b1;
+  end
 
   task automatic run_program();
     logic [31:0] code;
@@ -832,6 +1309,16 @@ module vcu_tb;
       if (verbose)
         $display("%0.3f ns: operation %0d, %h %h %h %h", $realtime, pc, code, a, b, c);
       pc++;
+      if (code[7:0] == OP_SECTION) begin
+        section_skip = section_only >= 0 && a != section_only;
+        if (section_only >= 0) begin
+          image_index = b;
+          images_done = b;
+        end
+        continue;
+      end
+      if (section_skip && code[7:0] != OP_END)
+        continue;
       case (code[7:0])
         OP_END:           return;
         OP_WR:            register_write(a[11:0], b, flags);
@@ -871,6 +1358,18 @@ module vcu_tb;
         end
         OP_MARK:          mark_cycle = cycle;
         OP_ELAPSED:       check_elapsed(int'(a), int'(b));
+        OP_SPLIT, OP_WINDOW, OP_OUTCOMES, OP_EXPECT, OP_RD_OUTCOME, OP_SNAP, OP_SWEEP, OP_PICK_ERROR: begin
+          meet_operation = {code, a, b, c};
+          meet_done = 1'b0;
+          judge_go = 1'b1;
+          wait (meet_done);
+        end
+        OP_ANCHOR, OP_START_AT, OP_APB_WAIT, OP_FLUSH_RACE, OP_RST_IN_APB, OP_TCK_PERIOD, OP_JTAG_RACE: begin
+          meet_operation = {code, a, b, c};
+          meet_done = 1'b0;
+          drive_go = 1'b1;
+          wait (meet_done);
+        end
         default: begin
           fail($sformatf("unknown operation %h at %0d", code, pc - 1));
           return;
@@ -937,6 +1436,20 @@ module vcu_tb;
     scan_en = 1'b0;
     scan_in = '0;
     errors = 0;
+    max_errors = 10;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    section_only = -1;
+    void'($value$plusargs("section=%d", section_only));
+    section_skip = 1'b0;
+    sweep_open = 1'b0;
+    outcome_given = '0;
+    for (int space = 0; space < SPACES; space++)
+      outcome_set[space] = '1;
+    transfer_begin = 0;
+    transfer_end = 0;
+    last_error = 1'b0;
+    stored_data = '0;
+    track_start_cycle = 0;
     cycle = 0;
     mark_cycle = 0;
     core_judge = 1'b0;
@@ -977,6 +1490,8 @@ module vcu_tb;
       stream_delay[stream] = 0;
       stream_taken[stream] = 1'b0;
       stream_last_cycle[stream] = -10;
+      track_count[stream] = 0;
+      track_total[stream] = 0;
     end
 
     if (!$value$plusargs("test=%s", test)) begin
@@ -991,7 +1506,7 @@ module vcu_tb;
     program_running = 1'b0;
 
     core_cycles(50);
-    if (image_index != image_count)
+    if (section_only < 0 && image_index != image_count)
       fail($sformatf("%0d of %0d flushes seen", image_index, image_count));
     if (stream_busy[0] || stream_busy[1] || stream_busy[2] || stream_busy[3])
       fail("words left unsent at the end");
