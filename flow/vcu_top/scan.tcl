@@ -53,17 +53,29 @@ proc stripe_loop {flops width} {
   return [list $out [concat {*}[lreverse $back]]]
 }
 
+# a reset tied off behind repair buffers is no reset
 proc has_reset {inst} {
   set net [[$inst findITerm RESET_B] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
       return 0
     }
+    if {![string match sg13g2_buf_* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return 1
+  return 0
 }
 
 # The last flop drives scan_out, so it must be on clk, have a reset, so that the port is known
