@@ -66,13 +66,14 @@ Besides the checks that each program makes, these hold in every run:
 * every flush beat matches the expected row, half and ``m_axis_tuser``, ``m_axis_tlast`` marks beat 1, and ``m_axis_tvalid`` and the payload hold until ``m_axis_tready``;
 * in the middle of a flush, ``m_axis_tvalid`` is 1 after 32 cycles of ``m_axis_tready`` at 0, so it never waits for the precoder;
 * while a status poll reads a clear, BIST run or row access in progress twice in a row, no word is accepted between the two reads;
-* ``apb_pready`` is 0 while ``apb_presetn`` is low, and a transfer completes within six wait states while both resets are released;
+* ``apb_pready`` is 0 while ``apb_presetn`` is low, and a transfer completes within six wait states while both resets are released and the APB half runs on ``apb_pclk``;
 * ``jtag_tdo`` changes only on a falling edge of ``jtag_tck`` (or at a TAP reset), is 0 outside Shift-IR and Shift-DR, and is 0 while ``jtag_trst_n`` is low;
 * Capture-IR loads 0101 on every instruction shift;
 * the handshake outputs are never unknown after reset.
 
 The SRAM wrapper's assertion on ``A_MEN`` and ``A_BIST_MEN`` around every change of ``A_BIST_EN`` is active in every run once the slice's synchronized reset has been released, and so are the RTL's own assertions.
 Before that, registers hold whatever a random start left in them, and the assertion is disabled; without that qualification it fired from a random start in a gate-level run of sign-off (run 011).
+The RTL's assertions are off only from each ``rst_n`` pulse of section 7 of run meet to the next edge of ``clk``, because the simulator evaluates ``disable iff`` at clock edges alone, and the attempts across a pulse between two edges would otherwise not be disabled.
 A unit bench, ``tests/unit/vcu_sram_rule_tb.sv`` (``make sram-rule-unit``, part of ``make test``), changes ``bist_en`` and the enables freely under reset and must pass, then breaks the rule after reset with ``+break_rule`` and must fail on the wrapper's assertion; the wrapper without the reset qualification fails its first half.
 
 Memory test model
@@ -128,7 +129,7 @@ The plusargs of the runs are ``+test=workload``, ``+test=stalls``, ``+test=hazar
      - Stream 0 about 150 cycles ahead of the others and running into the next report, held until the report and its auto-flush end. Without auto-flush, stream 3 running ahead with random gaps on every stream.
      - R7
    * - meet
-     - Requests that meet, each swept over its timings with one trial a timing, in six sections. The testbench measures the order that a trial took and accepts it only if the rules allow it, with the model's exact result for every allowed order. Section 1: a clear, ``row_write`` and ``row_read`` while stream 0 keeps ``err_valid`` at 1 on one row, stepped one core cycle at a time, and ``BAND`` 3 rewritten right after a ``row_read``. Every word accepted before the streams' pause must be applied before the command, and a word must use the band entry in force when it was accepted. Sections 2 to 4: ``flush``, ``bist`` and ``abort`` against the first words of a report, each refused, first or after the words as the interface manual allows. Section 5: ``rst_n`` asserted 1 to 142 ns after the setup edge of a read of ``P_INIT`` and of a write to ``CTRL``, where ``apb_pready`` must stay 0 until ``rst_n`` rises. Section 6: the MBIST register read through the TAP right after a new start from the TAP (``jtag_tck`` at 50 and 306 ns), an APB ``bist`` command or ``rst_n``, after a run in test mode that fails on every SRAM, and the result kept through ``jtag_trst_n``. Each sweep prints a ``SWEEP`` line with its number of timings, its failures and the order seen at each timing.
+     - Requests that meet, each swept over its timings with one trial a timing, in seven sections. The testbench measures the order that a trial took and accepts it only if the rules allow it, with the model's exact result for every allowed order. Section 1: a clear, ``row_write`` and ``row_read`` while stream 0 keeps ``err_valid`` at 1 on one row, stepped one core cycle at a time, and ``BAND`` 3 rewritten right after a ``row_read``. Every word accepted before the streams' pause must be applied before the command, and a word must use the band entry in force when it was accepted. Sections 2 to 4: ``flush``, ``bist`` and ``abort`` against the first words of a report, each refused, first or after the words as the interface manual allows. Section 5: ``rst_n`` asserted 1 to 142 ns after the setup edge of a read of ``P_INIT`` and of a write to ``CTRL``, where ``apb_pready`` must stay 0 until ``rst_n`` rises. Section 6: the MBIST register read through the TAP right after a new start from the TAP (``jtag_tck`` at 50 and 306 ns), an APB ``bist`` command or ``rst_n``, after a run in test mode that fails on every SRAM, and the result kept through ``jtag_trst_n``. Section 7: a read of ``P_INIT`` in test mode, with the APB master on ``clk``, through a 3 ns ``rst_n`` pulse that lies between two rising edges of ``clk`` and is stepped by 1.4 ns through the 12 cycles after the setup edge, where the read must return the written value before the pulse or the reset value after it, and ``apb_pready`` must be 0 during the pulse. Each sweep prints a ``SWEEP`` line with its number of timings, its failures and the order seen at each timing.
      -
    * - mbist_fault
      - Two BIST sessions on an idle block with stuck read data bits, the first started from the register file and the second from the TAP. In each session every slice has one SRAM with a bit stuck at 0, one with a bit stuck at 1 and two sound ones, and the second session swaps the faulty and the sound pairs. ``BIST_RESULT`` and the MBIST register must show exactly the faulty SRAMs, with ``pass`` at 0, and the fail bits of the first session must be gone after the second. A stuck-at-1 bit fails the first read of zeros, in the second March element, and a stuck-at-0 bit the first read of ones, in the third. Rows read after each session show the stuck-at-1 bits and are otherwise zero. The first session must take between 5,120 cycles, the March elements alone, and 5,300 cycles, from the start of the command's transfer to the status read that sees it end.

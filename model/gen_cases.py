@@ -1005,11 +1005,14 @@ OP_RST_IN_APB = 0x25
 OP_TCK_PERIOD = 0x26
 OP_JTAG_RACE = 0x27
 OP_PICK_ERROR = 0x28
+OP_APB_CLOCK = 0x29
+OP_PULSE_IN_TEST = 0x2A
 
 FLAG_RELATIVE = 0x100
 FLAG_STORED = 0x200
 FLAG_FINISH = 0x100
 FLAG_WRITE = 0x100
+FLAG_KEEP_TAP = 0x100
 SWEEP_TRIAL = 0x100
 SWEEP_END = 0x200
 
@@ -1413,6 +1416,47 @@ def meet_mbist(case):
     case.jdr(18, 0, 1)
 
 
+# pulse phases after a rising clk edge; a 3 ns pulse at the last one ends 0.53 ns before the next edge
+# of the 8.333 ns clock
+TEST_PULSE_PHASES = (600, 2000, 3400, 4800)
+TEST_PULSE_CYCLES = 12
+
+
+def meet_test_reset(case):
+    """A 3 ns rst_n pulse swept across a read of P_INIT in test mode, with the APB master on clk."""
+    case.section(7)
+    case.op(OP_RESET)
+    case.model.reset_core()
+    case.wr(vm.P_INIT, 0x12345678)
+    case.jir(IR_SCAN)
+    case.jdr(1, 1, 0)
+    case.op(OP_APB_CLOCK, 1)
+
+    case.sweep("4 test rst_n")
+    timings = [(cycles, phase) for cycles in range(TEST_PULSE_CYCLES) for phase in TEST_PULSE_PHASES]
+    for trial, (cycles, phase) in enumerate(timings):
+        # on clk the write's handshake needs some cycles to return, and the read must start from idle
+        if trial:
+            case.wr(vm.P_INIT, 0x12345678)
+            case.idle(8)
+        case.outcomes(0, 0b11)
+        case.op(OP_PULSE_IN_TEST, cycles, phase, vm.P_INIT)
+        case.model.reset_core()
+        case.rd_outcome(vm.P_INIT, 0, {0: 0x12345678, 1: 0x00010000}, stored=True)
+        case.rd(vm.P_INIT)
+        case.trial()
+    case.sweep_end()
+
+    # leave test mode
+    case.jir(IR_SCAN)
+    case.jdr(1, 0, 1)
+    case.op(OP_APB_CLOCK, 0)
+    case.op(OP_RESET, flags=FLAG_KEEP_TAP)
+    case.model.reset_core()
+    case.rd(vm.P_INIT)
+    case.rd(vm.STATUS)
+
+
 def case_meet():
     case = MeetCase("meet", 800000, 12)
     meet_commands(case)
@@ -1421,6 +1465,7 @@ def case_meet():
     meet_abort(case)
     meet_reset(case)
     meet_mbist(case)
+    meet_test_reset(case)
     return case
 
 

@@ -53,6 +53,8 @@ module vcu_tb;
   localparam logic [7:0] OP_TCK_PERIOD = 8'h26;
   localparam logic [7:0] OP_JTAG_RACE = 8'h27;
   localparam logic [7:0] OP_PICK_ERROR = 8'h28;
+  localparam logic [7:0] OP_APB_CLOCK = 8'h29;
+  localparam logic [7:0] OP_PULSE_IN_TEST = 8'h2A;
 
   typedef enum logic [3:0] {
     TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
@@ -443,14 +445,36 @@ module vcu_tb;
       stream_busy[stream] = 1'b0;
   endtask
 
-  // APB master: drive after the rising edge, sample before it
+  // APB master: drive after the rising edge, sample before it; in test mode it runs on clk
   realtime apb_point;
   int      apb_slow;
+  bit      apb_on_clk;
+
+  task automatic apb_rise();
+    if (apb_on_clk)
+      @(posedge clk);
+    else
+      @(posedge apb_pclk);
+  endtask
+
+  task automatic apb_drive_point();
+    apb_rise();
+    #(apb_on_clk ? 1.0 : 2.0);
+  endtask
+
+  task automatic apb_strobe();
+    if (apb_on_clk) begin
+      @(negedge clk);
+      #(core_period / 2.0 - 1.0);
+    end else begin
+      @(negedge apb_pclk);
+      #(APB_PERIOD / 2.0 - 4.0);
+    end
+  endtask
 
   task automatic apb_align();
     if ($realtime != apb_point) begin
-      @(posedge apb_pclk);
-      #2.0;
+      apb_drive_point();
       apb_point = $realtime;
     end
   endtask
@@ -463,8 +487,7 @@ module vcu_tb;
     apb_paddr = addr;
     apb_pwdata = data;
     transfer_begin = $realtime;
-    @(posedge apb_pclk);
-    #2.0;
+    apb_drive_point();
     apb_penable = 1'b1;
   endtask
 
@@ -476,17 +499,16 @@ module vcu_tb;
     done = 1'b0;
     quiet = rst_n === 1'b1 && apb_presetn === 1'b1;
     while (!done) begin
-      @(negedge apb_pclk);
-      #(APB_PERIOD / 2.0 - 4.0);
+      apb_strobe();
       if ($isunknown(apb_pready))
         fail("apb_pready unknown");
       done = apb_pready === 1'b1;
       data = apb_prdata;
       error = apb_pslverr;
       quiet = quiet && rst_n === 1'b1;
-      @(posedge apb_pclk);
+      apb_rise();
       transfer_end = $realtime;
-      #2.0;
+      #(apb_on_clk ? 1.0 : 2.0);
       if (!done) begin
         waits++;
         if (waits > 100000) begin
@@ -495,7 +517,7 @@ module vcu_tb;
         end
       end
     end
-    if (quiet && waits > 6 && core_period < 10.0) begin
+    if (quiet && waits > 6 && core_period < 10.0 && !apb_on_clk) begin
       apb_slow++;
       fail($sformatf("APB transfer to %h took %0d wait states", apb_paddr, waits));
     end
@@ -647,20 +669,23 @@ module vcu_tb;
     jtag_trst_n = 1'b1;
   endtask
 
-  // resets
-  task automatic reset_all();
+  // resets; with keep_tap the TAP runs on untouched, as it must after leaving test mode through SCAN
+  task automatic reset_all(bit keep_tap);
     cancel_streams();
     offer_in_reset = 1'b0;
     err_valid = '0;
     m_axis_tready = 1'b1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
-    jtag_tms = 1'b1;
-    jtag_tdi = 1'b0;
+    if (!keep_tap) begin
+      jtag_tms = 1'b1;
+      jtag_tdi = 1'b0;
+    end
     #0.7;
     rst_n = 1'b0;
     apb_presetn = 1'b0;
-    jtag_trst_n = 1'b0;
+    if (!keep_tap)
+      jtag_trst_n = 1'b0;
     core_cycles(4);
     core_judge = 1'b1;
     apb_judge = 1'b1;
@@ -674,10 +699,12 @@ module vcu_tb;
     @(posedge clk);
     #(core_period * 0.3);
     rst_n = 1'b1;
-    jtag_release();
-    jtag_judge = 1'b1;
-    tck_move(1'b1);
-    tck_move(1'b0);
+    if (!keep_tap) begin
+      jtag_release();
+      jtag_judge = 1'b1;
+      tck_move(1'b1);
+      tck_move(1'b0);
+    end
     core_cycles(10);
   endtask
 
@@ -1160,6 +1187,82 @@ module vcu_tb;
     core_cycles(64);
   endtask
 
+  // test mode: a read on clk with a short rst_n pulse placed phase ns after the rising clk edge that
+  // follows the setup edge by cycles; the pulse must fit between two edges, so no edge samples it
+  localparam real TEST_PULSE_NS = 3.0;
+
+  realtime pulse_fall;
+
+  task automatic pulse_in_test_read(int cycles, real phase, logic [11:0] addr, int space);
+    realtime strobe;
+    bit      done;
+    int      waits;
+    logic [31:0] read_data;
+    logic        error;
+    apb_align();
+    race_pending = 1'b1;
+    fork
+      begin
+        longint fall_cycle;
+        repeat (cycles + 1) @(posedge clk);
+        #(phase);
+        pulse_fall = $realtime;
+        fall_cycle = cycle;
+
+        // the simulator evaluates disable iff only at clock edges, so an assertion attempt across a
+        // pulse between two edges would not be disabled as the standard requires; assertions are
+        // therefore off from the pulse to just after the next edge
+        $assertoff;
+        rst_n = 1'b0;
+        #(TEST_PULSE_NS / 2.0);
+        if (apb_pready !== 1'b0)
+          fail($sformatf("apb_pready %b in the middle of the rst_n pulse", apb_pready));
+        #(TEST_PULSE_NS / 2.0);
+        rst_n = 1'b1;
+        if (cycle != fall_cycle)
+          fail("a rising clk edge fell inside the rst_n pulse");
+        @(posedge clk);
+        #1.0;
+        $asserton;
+        race_pending = 1'b0;
+      end
+    join_none
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = addr;
+    apb_pwdata = '0;
+    apb_drive_point();
+    apb_penable = 1'b1;
+    done = 1'b0;
+    waits = 0;
+    while (!done) begin
+      apb_strobe();
+      strobe = $realtime;
+      done = apb_pready === 1'b1;
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      if (done && rst_n !== 1'b1)
+        fail($sformatf("apb_pready set at a rising clk edge while rst_n is low, pulse %0.1f ns into cycle %0d",
+                       phase, cycles));
+      apb_drive_point();
+      waits++;
+      if (waits > 200) begin
+        fail("APB transfer in test mode never completes after rst_n");
+        break;
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_point = $realtime;
+    if (error !== 1'b0)
+      fail($sformatf("transfer to %h through rst_n ended with pslverr", addr));
+    stored_data = read_data;
+    wait (!race_pending);
+    narrow(space, 64'(1) << (strobe > pulse_fall), "the end of the transfer");
+    core_cycles(4);
+  endtask
+
   // a TAP read of MBIST with a start, an APB bist command or rst_n shortly before its Capture-DR;
   // done 1 must come with the fail bits that BIST_RESULT held
   localparam real TAP_RESET_NS = 100.0;
@@ -1287,6 +1390,11 @@ module vcu_tb;
         jtag_point = -1.0;
       end
       OP_JTAG_RACE:     jtag_race(real'(a) / 1000.0, int'(b[1:0]), c[15:0], 0);
+      OP_APB_CLOCK: begin
+        apb_on_clk = a[0];
+        apb_point = -1.0;
+      end
+      OP_PULSE_IN_TEST: pulse_in_test_read(int'(a), real'(b) / 1000.0, c[11:0], 0);
       default: ;
     endcase
     meet_done = 1'b1;
@@ -1341,7 +1449,7 @@ module vcu_tb;
         OP_CUT:           cut_flush();
         OP_JIR:           jtag_ir(a[3:0], flags[0]);
         OP_JDR:           jtag_dr(a, b, c, flags[0]);
-        OP_RESET:         reset_all();
+        OP_RESET:         reset_all(flags[0]);
         OP_FIGURES:       print_figures();
         OP_RST_CORE:      reset_core(a, flags, b[11:0], c);
         OP_RST_APB:       reset_apb(flags, a[11:0], b);
@@ -1364,7 +1472,8 @@ module vcu_tb;
           judge_go = 1'b1;
           wait (meet_done);
         end
-        OP_ANCHOR, OP_START_AT, OP_APB_WAIT, OP_FLUSH_RACE, OP_RST_IN_APB, OP_TCK_PERIOD, OP_JTAG_RACE: begin
+        OP_ANCHOR, OP_START_AT, OP_APB_WAIT, OP_FLUSH_RACE, OP_RST_IN_APB, OP_TCK_PERIOD, OP_JTAG_RACE, OP_APB_CLOCK,
+        OP_PULSE_IN_TEST: begin
           meet_operation = {code, a, b, c};
           meet_done = 1'b0;
           drive_go = 1'b1;
@@ -1478,6 +1587,7 @@ module vcu_tb;
     ready_low_run = 0;
     apb_point = -1.0;
     apb_slow = 0;
+    apb_on_clk = 1'b0;
     jtag_point = -1.0;
     tck_fall_time = -1.0;
     trst_fall_time = -1.0;
