@@ -1,7 +1,9 @@
 module vcu_pilot_gen (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
+  input  logic            load_select,
   input  logic            load,
   input  logic            advance,
   input  logic [7:0][15:0] seed,
@@ -15,15 +17,25 @@ module vcu_pilot_gen (
   endfunction
 
   logic [7:0][15:0] state_q;
+  logic             state_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A pilot_load that a word accepted in the same cycle refuses reaches only the gate's
+  // enable; the data select takes the command before that refusal, which no advance meets.
+  vcu_clock_gate u_state_gate (
+    .clk     (clk),
+    .enable  (load || advance || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
         state_q[k] <= 16'(k + 1);
       end
-    end else if (load) begin
+    end else if (load_select) begin
       state_q <= seed;
-    end else if (advance) begin
+    end else begin
       for (int k = 0; k < 8; k++) begin
         state_q[k] <= step(step(state_q[k]));
       end
@@ -40,6 +52,7 @@ module vcu_pilot_gen (
 
   assign state = state_q;
 
-  load_not_with_advance: assert property (@(posedge clk) disable iff (!rst_n) !(load && advance));
+  load_not_with_advance: assert property (@(posedge clk) disable iff (!rst_n) !(load_select && advance));
+  load_only_when_selected: assert property (@(posedge clk) disable iff (!rst_n) load |-> load_select);
 
 endmodule

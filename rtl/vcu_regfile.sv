@@ -31,6 +31,7 @@ module vcu_regfile (
   output logic             cmd_clear,
   output logic             cmd_bist,
   output logic             cmd_pilot_load,
+  output logic             cmd_pilot_select,
   output logic             cmd_row_read,
   output logic             cmd_row_write,
 
@@ -149,6 +150,9 @@ module vcu_regfile (
   assign cmd_clear      = cmd_accept[2];
   assign cmd_bist       = cmd_accept[3];
   assign cmd_pilot_load = cmd_accept[4];
+
+  // pilot_load as written, refused only by a report already active
+  assign cmd_pilot_select = cmd_write && reg_wdata == 32'h0000_0010 && !report_active;
   assign cmd_row_read   = cmd_accept[5];
   assign cmd_row_write  = cmd_accept[6];
 

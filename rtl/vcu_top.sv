@@ -58,6 +58,7 @@ module vcu_top #(
   logic                cmd_clear;
   logic                cmd_bist;
   logic                cmd_pilot_load;
+  logic                cmd_pilot_select;
   logic                cmd_row_read;
   logic                cmd_row_write;
   logic                auto_flush;
@@ -238,6 +239,7 @@ module vcu_top #(
     .cmd_clear             (cmd_clear),
     .cmd_bist              (cmd_bist),
     .cmd_pilot_load        (cmd_pilot_load),
+    .cmd_pilot_select      (cmd_pilot_select),
     .cmd_row_read          (cmd_row_read),
     .cmd_row_write         (cmd_row_write),
     .auto_flush            (auto_flush),
@@ -264,13 +266,15 @@ module vcu_top #(
   );
 
   vcu_pilot_gen u_pilot_gen (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .load    (cmd_pilot_load),
-    .advance (report_done),
-    .seed    (seed),
-    .state   (pilot_state),
-    .pilot   (pilot_bits)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .load_select (cmd_pilot_select),
+    .load        (cmd_pilot_load),
+    .advance     (report_done),
+    .seed        (seed),
+    .state       (pilot_state),
+    .pilot       (pilot_bits)
   );
 
   // error streams

@@ -67,7 +67,8 @@ set hold_margin 0.05
 # routing and repair on extracted wires, with the slices' margin for sign-off's heavier slow-corner wires
 set layer_adjustments {}
 set routed_setup_margin 0.65
-set routed_hold_margin 0.05
+# flat timing reads the top's own hold paths up to 0.08 ns worse than the top alone
+set routed_hold_margin 0.15
 set eco_setup_margin 0.05
 set flat_hold_allowance 0.25
 set antenna_master sg13g2_antennanp
