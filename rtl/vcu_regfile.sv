@@ -11,7 +11,7 @@ module vcu_regfile (
   output logic             reg_error,
 
   input  logic             report_active,
-  input  logic             report_open,
+  input  logic             word_accepted,
   input  logic             flush_busy,
   input  logic             clear_busy,
   input  logic             bist_busy,
@@ -101,6 +101,8 @@ module vcu_regfile (
   logic        cmd_one_hot;
   logic        quiesce_busy;
   logic [6:0]  cmd_refused;
+  logic [6:0]  cmd_granted;
+  logic [6:0]  cmd_late_refused;
   logic [6:0]  cmd_accept;
   logic        cmd_write;
 
@@ -136,14 +138,19 @@ module vcu_regfile (
   assign cmd_one_hot  = reg_wdata[31:7] == '0 && reg_wdata[6:0] != '0 && (reg_wdata[6:0] & (reg_wdata[6:0] - 7'd1)) == '0;
 
   assign cmd_refused[0] = 1'b0;
-  assign cmd_refused[1] = report_open || flush_busy || quiesce_busy || !rows_valid;
+  assign cmd_refused[1] = report_active || flush_busy || quiesce_busy || !rows_valid;
   assign cmd_refused[2] = quiesce_busy;
   assign cmd_refused[3] = quiesce_busy;
-  assign cmd_refused[4] = report_open;
+  assign cmd_refused[4] = report_active;
   assign cmd_refused[5] = quiesce_busy;
   assign cmd_refused[6] = quiesce_busy;
 
-  assign cmd_accept = (cmd_write && cmd_one_hot) ? reg_wdata[6:0] & ~cmd_refused : 7'd0;
+  assign cmd_granted = (cmd_write && cmd_one_hot) ? reg_wdata[6:0] & ~cmd_refused : 7'd0;
+
+  // A report also counts as active in the cycle of its first accepted word. That refusal
+  // comes from the pins late in the cycle, so it is applied last.
+  assign cmd_late_refused = word_accepted ? 7'b001_0010 : 7'd0;
+  assign cmd_accept       = cmd_granted & ~cmd_late_refused;
 
   assign cmd_abort      = cmd_accept[0];
   assign cmd_flush      = cmd_accept[1];
@@ -152,13 +159,16 @@ module vcu_regfile (
   assign cmd_pilot_load = cmd_accept[4];
 
   // pilot_load as written, refused only by a report already active
-  assign cmd_pilot_select = cmd_write && reg_wdata == 32'h0000_0010 && !report_active;
+  assign cmd_pilot_select = cmd_granted[4];
   assign cmd_row_read   = cmd_accept[5];
   assign cmd_row_write  = cmd_accept[6];
 
   always_comb begin
     reg_error = (reg_read || reg_write) && !mapped;
     if (cmd_write && (!cmd_one_hot || (reg_wdata[6:0] & cmd_refused) != '0)) begin
+      reg_error = 1'b1;
+    end
+    if ((cmd_granted & cmd_late_refused) != '0) begin
       reg_error = 1'b1;
     end
   end

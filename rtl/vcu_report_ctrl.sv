@@ -12,7 +12,6 @@ module vcu_report_ctrl (
   input  logic       auto_flush,
 
   output logic       report_active,
-  output logic       report_open,
   output logic       abandoning,
   output logic       release_done,
   output logic       report_done,
@@ -50,7 +49,6 @@ module vcu_report_ctrl (
   end
 
   assign report_active    = active_q;
-  assign report_open      = open_now;
   assign abandoning       = abandoning_q;
   assign release_done     = report_end;
   assign report_done      = report_end && !abandoning_q;

@@ -83,7 +83,7 @@ module vcu_top #(
   logic [3:0]          issuing;
 
   logic                report_active;
-  logic                report_open;
+  logic                word_accepted;
   logic                abandoning;
   logic                release_done;
   logic                report_done;
@@ -221,7 +221,7 @@ module vcu_top #(
     .reg_rdata             (reg_rdata),
     .reg_error             (reg_error),
     .report_active         (report_active),
-    .report_open           (report_open),
+    .word_accepted         (word_accepted),
     .flush_busy            (flush_busy),
     .clear_busy            (clear_busy),
     .bist_busy             (bist_busy),
@@ -317,6 +317,8 @@ module vcu_top #(
   end
 
   // reports, quiesce and flush
+  assign word_accepted = |accepted;
+
   vcu_report_ctrl u_report_ctrl (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -328,7 +330,6 @@ module vcu_top #(
     .bist_request     (bist_request),
     .auto_flush       (auto_flush),
     .report_active    (report_active),
-    .report_open      (report_open),
     .abandoning       (abandoning),
     .release_done     (release_done),
     .report_done      (report_done),
