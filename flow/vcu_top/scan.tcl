@@ -78,12 +78,61 @@ proc has_reset {inst} {
   return 0
 }
 
-# The last flop drives scan_out, so it must be on clk, have a reset, so that the port is known
-# from reset on, and not be a synchronizer's first stage.
+# Whether every register in the logic before a flop's D input has a reset, within a few
+# levels: a flop with a reset that loads data from registers without one is unknown again
+# one cycle after reset.
+proc loads_known {inst} {
+  set pending [list [list [$inst findITerm D] 24]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry iterm depth
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[dict size $seen] > 3000} {
+      return 0
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$driver findITerm GATE] ne "NULL"} {
+      return 0
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      if {![has_reset $driver]} {
+        return 0
+      }
+      continue
+    }
+    if {$depth == 0} {
+      return 0
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending [list $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return 1
+}
+
+# The last flop drives scan_out, so it must be on clk, have a reset and load only known data,
+# so that the port is known from reset on, and not be a synchronizer's first stage.
 proc move_end_flop {flops root sync_patterns} {
   for {set k [expr {[llength $flops] - 1}]} {$k >= max(0, [llength $flops] - 50)} {incr k -1} {
     set inst [lindex $flops $k]
-    if {[clock_root $inst] eq $root && [has_reset $inst] && ![excluded_from_scan [$inst getName] $sync_patterns]} {
+    if {[clock_root $inst] eq $root && [has_reset $inst] && [loads_known $inst]
+        && ![excluded_from_scan [$inst getName] $sync_patterns]} {
       return [concat [lreplace $flops $k $k] [list $inst]]
     }
   }
