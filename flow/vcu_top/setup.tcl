@@ -67,8 +67,9 @@ set hold_margin 0.05
 # routing and repair on extracted wires, with the slices' margin for sign-off's heavier slow-corner wires
 set layer_adjustments {}
 set routed_setup_margin 0.65
-# flat timing reads the top's own hold paths up to 0.08 ns worse than the top alone
-set routed_hold_margin 0.15
+# flat timing reads the top's own hold paths up to 0.08 ns worse than the top alone; more
+# margin buffers the short scan connections, and their wire outgrows the scan limit
+set routed_hold_margin 0.1
 set eco_setup_margin 0.05
 set flat_hold_allowance 0.25
 set antenna_master sg13g2_antennanp
