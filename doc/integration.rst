@@ -152,7 +152,7 @@ In test mode the APB half runs on ``clk``, and ``apb_pclk`` may stop.
 ``jtag_tck`` is needed to set and clear ``test_mode``, and may stop in between.
 
 The chip balances each clock at the block's pin against the insertion delay of the top's Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``).
-The table gives the rising-edge values at an input transition of 0.1 ns (run 020).
+The table gives the rising-edge values at an input transition of 0.1 ns (run 022).
 
 .. list-table::
    :header-rows: 1
@@ -162,17 +162,19 @@ The table gives the rising-edge values at an input transition of 0.1 ns (run 020
      - typical, min to max
      - fast, min to max
    * - ``clk``
-     - 1.883 to 2.152 ns
-     - 1.219 to 1.431 ns
-     - 0.842 to 1.033 ns
+     - 1.833 to 2.188 ns
+     - 1.187 to 1.413 ns
+     - 0.817 to 0.997 ns
    * - ``apb_pclk``
-     - 0.808 to 0.887 ns
-     - 0.523 to 0.578 ns
-     - 0.357 to 0.396 ns
+     - 0.967 to 1.026 ns
+     - 0.621 to 0.663 ns
+     - 0.420 to 0.452 ns
    * - ``jtag_tck``
-     - 0.463 to 0.482 ns
-     - 0.321 to 0.331 ns
-     - 0.232 to 0.241 ns
+     - 0.645 ns
+     - 0.447 ns
+     - 0.326 ns
+
+The views give ``jtag_tck`` one insertion delay for both paths.
 
 Resets
 ------
@@ -299,7 +301,7 @@ The top's ``bist`` file equals its ``func`` file.
 
 Each port budget is given against a named register clock pin of its clock (``-reference_pin``), as the block's sign-off constraints choose it at the slow corner, so that the budget follows the block's clock latency at every corner.
 The files are meant for the routed netlist with propagated clocks, and recovery, removal and clock-gating checks must be enabled in the timer.
-Every file was checked on the final netlist and parasitics to give the sign-off run's worst setup and hold slack within 10 ps, at slow and fast in each mode (run 020).
+Every file was checked on the final netlist and parasitics to give the sign-off run's worst setup and hold slack within 10 ps, at slow and fast in each mode (run 022).
 
 Power
 -----
@@ -353,24 +355,24 @@ The chip's own drop to the taps comes on top of this.
      - 1.0%
      - 0.903%
      - 0.610%
-     - run 020
+     - run 022
    * - slice, its pins to its cells
      - 0.6%
      - 0.068%
      - 0.094%
-     - run 020
+     - run 022
    * - top and slice, at the workload power
      - 1.6%
      - 0.971%
      - 0.704%
-     - run 020
+     - run 022
    * - top and slice, at 1.25 times the workload power
      - 2%
      - 1.214%
      - 0.880%
-     - run 020, scaled
+     - run 022, scaled
 
-The power of the sustained update pass, measured by the sign-off command on the routed block in the functional mode at the typical corner, is 185.1 mW, of which the four slices draw 172.0 mW (run 020).
+The power of the sustained update pass, measured by the sign-off command on the routed block in the functional mode at the typical corner, is 184.4 mW, of which the four slices draw 172.0 mW (run 022).
 
 Test
 ----

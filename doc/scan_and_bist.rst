@@ -116,7 +116,7 @@ The test time of a pattern set is set by the longest chain, since every pattern 
 The chains are therefore balanced, as *Logic BIST coverage and test time*, section Key points, item 3, and section Answer, step 1, and *Hybrid compression and logic BIST flow*, section 2.2, recommend.
 
 The lengths below count flip-flops, which are the shift cycles, and the latches separately.
-They are those of the chain file of the final netlists, and they add up to every scan flip-flop of both netlists (4,697 in the top and 2,015 in each slice).
+They are those of the chain file of the final netlists, and they add up to every scan flip-flop of both netlists (4,719 in the top and 2,015 in each slice).
 
 .. list-table:: Slice chains
    :header-rows: 1
@@ -162,44 +162,44 @@ They are those of the chain file of the final netlists, and they add up to every
      - length
    * - 0
      - slice 0, chains 0 and 1
-     - 587
-     - 2
-     - 1,594
-   * - 1
-     - slice 0, chains 2 and 3
-     - 587
-     - 4
-     - 1,595
-   * - 2
-     - slice 1, chains 0 and 1
-     - 587
-     - 4
-     - 1,594
-   * - 3
-     - slice 1, chains 2 and 3
-     - 587
-     - 4
-     - 1,595
-   * - 4
-     - slice 2, chains 0 and 1
-     - 587
-     - 4
-     - 1,594
-   * - 5
-     - slice 2, chains 2 and 3
-     - 587
-     - 2
-     - 1,595
-   * - 6
-     - slice 3, chains 0 and 1
-     - 587
-     - 2
-     - 1,594
-   * - 7
-     - slice 3, chains 2 and 3
-     - 588
+     - 589
      - 2
      - 1,596
+   * - 1
+     - slice 0, chains 2 and 3
+     - 590
+     - 4
+     - 1,598
+   * - 2
+     - slice 1, chains 0 and 1
+     - 590
+     - 4
+     - 1,597
+   * - 3
+     - slice 1, chains 2 and 3
+     - 590
+     - 4
+     - 1,598
+   * - 4
+     - slice 2, chains 0 and 1
+     - 590
+     - 4
+     - 1,597
+   * - 5
+     - slice 2, chains 2 and 3
+     - 590
+     - 2
+     - 1,598
+   * - 6
+     - slice 3, chains 0 and 1
+     - 590
+     - 2
+     - 1,597
+   * - 7
+     - slice 3, chains 2 and 3
+     - 590
+     - 2
+     - 1,598
 
 Two latches in each top chain are those at the slice's ``scan_out`` pins, and the branch crossings add the rest.
 
@@ -269,7 +269,7 @@ The pulse of a cycle takes the inputs of the same cycle.
 Sequence
 ~~~~~~~~
 
-L is the length of the longest chain, 1,596.
+L is the length of the longest chain, 1,598.
 A load drives each chain's bits from the last position to the first, so that in cycle i of a load ``scan_in`` carries the bit for position L - i + 1 of the longest chain.
 For chain j of length L\ :sub:`j` the first L - L\ :sub:`j` cycles of a load carry fill bits, which leave the chain.
 Unloading shifts the captured response out in the same cycles as the next load shifts in, and in cycle i ``scan_out[j]`` gives the response of position L\ :sub:`j` - i + 1, so only the first L\ :sub:`j` cycles of chain j are compared.
@@ -345,7 +345,7 @@ The steps from shift off to the next load repeat for every pattern.
 The cycles without a pulse on either side of the capture give ``scan_en``, whose change is not timed, a whole period to settle across its buffer tree.
 A capture cycle that holds ``rst_n`` at 0 resets every scanned register that has a reset directly, and ``test_mode`` holds through it.
 The reset step at the start is optional, and it sets every flip-flop that has a reset, the last of each chain among them, so that ``scan_out`` is known before the first pulse.
-N patterns take (N + 1) L + 3N + 2 cycles, or about 1,599 cycles (64 us) a pattern at 25 MHz.
+N patterns take (N + 1) L + 3N + 2 cycles, or about 1,601 cycles (64 us) a pattern at 25 MHz.
 
 The diagram shows the end of a load, the capture and the start of the next load.
 Cycles are numbered within a load, and the ``scan_in`` and ``scan_out`` rows give the position of the longest chain whose bit is driven or strobed in the cycle.

@@ -580,7 +580,7 @@ Sizes and margins
 The plan estimated 15,000 cells a slice and 12,000 in the top.
 At the first synthesis the slice came to 10,653 cells with eight lanes, the most that the parameter allows, so the planned slice size is corrected to the measured one and nothing was added or cut to reach the estimate.
 ``LANES`` stays at 8: four lanes saved only 275 cells.
-After the forwarding path of P was split off, the slice synthesizes to 11,157 cells (10,348 of logic, 2,015 registers), and the top to 12,399 of its own.
+After the forwarding path of P was split off, the slice synthesizes to 11,157 cells (10,348 of logic, 2,015 registers), and the top to 12,317 of its own (run 022).
 Scan, the clock tree, repair and port buffers then grow the slice's cell area by 17% from the netlist, and the outline is sized for that.
 
 Slice utilization is the standard-cell area over the core area less the macros.

@@ -253,8 +253,8 @@ All runs also pass from random and all-ones start states of the RTL's registers,
 Coverage and mutants
 --------------------
 
-The sign-off command measures coverage over all eleven runs and draws mutants of the RTL at each level, the slice's inside the top where it stands.
-The figures are those of run 021, whose draws are the same as those of the release run.
+The sign-off command measures coverage over all twelve runs and draws mutants of the RTL at each level, the slice's inside the top where it stands.
+The top's figures are those of run 022 and the slice's those of run 021, each with the draw of its level's release RTL.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +265,8 @@ The figures are those of run 021, whose draws are the same as those of the relea
      - mutants caught
      - control mutants caught
    * - ``vcu_top``
-     - 100% (877 of 877)
-     - 100% (416 of 416)
+     - 100% (886 of 886)
+     - 100% (423 of 423)
      - 26 of 30
      - 18 of 20
    * - ``vcu_slice``

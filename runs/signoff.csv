@@ -20,16 +20,16 @@ vcu_top,bench_flush_cycles,4109
 vcu_top,bench_report_cycles,16392
 vcu_top,bench_update_end_ns,147263
 vcu_top,bench_update_start_ns,10736
-vcu_top,cell_area_um2,432506
+vcu_top,cell_area_um2,436966
 vcu_top,core_area_um2,2.37454e+06
 vcu_top,die_area_um2,7.14329e+06
-vcu_top,excepted_endpoints,2896
+vcu_top,excepted_endpoints,2936
 vcu_top,exceptions,14
-vcu_top,hold_slack_ns,0.075021
+vcu_top,hold_slack_ns,0.091795
 vcu_top,max_delays_ns,118.333
 vcu_top,period_ns,8.333
-vcu_top,power_mw,185.053
-vcu_top,setup_slack_ns,0.618297
-vcu_top,synth_cells,12395
-vcu_top,timed_endpoints,50428
-vcu_top,wire_length_um,2.19826e+06
+vcu_top,power_mw,184.407
+vcu_top,setup_slack_ns,0.38196
+vcu_top,synth_cells,12317
+vcu_top,timed_endpoints,50634
+vcu_top,wire_length_um,2.20138e+06
