@@ -68,7 +68,7 @@ Checks that need a layout name the run in runs/ that made them.
      - medium
      - Sixteen slice chains, each run out to the west pins and back, give about 90 to 115 mm of scan wire against 1,000 to 1,600 mm of signal wire, which is 6 to 11% against the limit of 4%. A slice ``scan_out`` that left through a lockup latch also had only half a shift cycle to reach the west pins.
      - Top chain j runs through two chains of slice j div 2 and the top's own flip-flops near that slice's column, and lockup latches stand at the slices' ``scan_out`` pins (Test).
-     - scan wire script on the routed layouts (``make check-scan-wire``): the slice's chains take 2.6% of its signal wire (run 007); the top's took 4.82% with its first chains and 3.68% with chains in stripes (run 008), and 3.67% on the final layout (run 013), within the 4% limit
+     - scan wire script on the routed layouts (``make check-scan-wire``): the slice's chains take 2.6% of its signal wire (run 007); the top's took 4.82% with its first chains and 3.68% with chains in stripes (run 008), 3.67% on the layout of run 013, and 3.78% on the final layout (run 022), within the 4% limit
    * - R11
      - medium
      - After a clear every P is 0, which has no leading one. With s = 0 the first normalized step saturates the coefficient, and recovery takes hundreds of reports.

@@ -41,3 +41,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,vcu_top,signoff,0.618,0.000,0.075,0,0,432506,with the kit extra DRC rules (drc 4055 s) SIGNOFF PASS 30 and at release; make signoff of 2dcc893 (v1.0) 9 of 9 steps in 104.5 min; hand-off 32 files
 021,vcu_top,bench,,,,,,,bench coverage and mutants on the release RTL: 26 of 30 and 18 of 20; survivors 0 and 24 (forwarded P inverted) shown unobservable by hand copies
 021,vcu_slice,bench,,,,,,,bench coverage and mutants: 27 of 30 and 14 of 20; survivor 111 (forwarded P load enable) unobservable, 17 the rounding row
+022,vcu_top,6_final,0.249,0.000,0.074,0,0,442423,repaired RTL 80a61ea with chain end fix 8ca4dee; flow timing; flat timing setup -0.094 (err_valid to pilot state) hold -0.014
+022,vcu_top,signoff,0.173,0.000,0.122,0,,467264,pilot state on a clock gate and hold margin 0.15 (840882c); flat setup 0.024 hold 0.020
+022,vcu_top,signoff,0.381,0.000,0.133,0,,,late refusal of flush and pilot_load (bba29e3) and known chain ends (ea93c2d); scan wire 4.69% over 4%
+022,vcu_top,signoff,0.382,0.000,0.092,0,,436970,hold margin 0.1 (464406b): scan wire 3.78%; flat setup 0.163 hold 0.020; all checks but drc and lvs pass with --record
+022,vcu_top,signoff,0.382,0.000,0.092,0,0,436966,release 1.1: make signoff of 1958003 (v1.1) 9 of 9 steps in 69 min; top SIGNOFF PASS 30 with the extra DRC rules (drc 2517 s) and at release; slice 29 and at release; hand-off 32 files
